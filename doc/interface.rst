@@ -1,0 +1,439 @@
+Interface
+=========
+
+The tone demapper ``tdmap`` has four ports: the detector port on the west edge, the
+decoder port on the east edge, the register port on the south edge, and the clock,
+reset and scan pins, also on the south edge. Everything that a testbench needs to
+verify the block from its pins is given here.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 12 56
+
+   * - pin
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - datapath clock, 1.44 GHz (694 ps)
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - ``core_clk`` domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - ``cfg_clk`` domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift: ``scan_clk`` drives both clock trees, resets are taken
+       from the pins
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 in scan shift, forces every clock gate on
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - chain outputs, 0 in functional mode
+   * - ``det_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - detector beat valid
+   * - ``det_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - block takes the beat
+   * - ``det_first``
+     - in
+     - 1
+     - ``core_clk``
+     - the beat is bin 0 of a symbol
+   * - ``det_data``
+     - in
+     - 528
+     - ``core_clk``
+     - eight tones, see `Detector beat`_
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - decoder beat valid
+   * - ``dec_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - decoder takes the beat
+   * - ``dec_data``
+     - out
+     - 480
+     - ``core_clk``
+     - 96 LLRs in codeword order, see `Decoder beat`_
+   * - ``dec_first``
+     - out
+     - 1
+     - ``core_clk``
+     - first beat of a symbol
+   * - ``dec_last``
+     - out
+     - 1
+     - ``core_clk``
+     - last beat of a symbol
+   * - ``dec_half``
+     - out
+     - 1
+     - ``core_clk``
+     - with ``dec_last``: only LLRs 0 to 47 are valid, LLRs 48 to 95 are 0
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - register access request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 1 write, 0 read
+   * - ``cfg_addr``
+     - in
+     - 10
+     - ``cfg_clk``
+     - word address, see `Registers`_
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - access done
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - read data, valid while ``cfg_ack`` is 1 after a read
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``cfg_clk``
+     - level interrupt, ``ERROR`` and ``IRQ_ENABLE`` not zero
+
+Both handshake ports transfer a beat on every rising ``core_clk`` edge at which valid
+and ready are both 1. ``det_data`` and ``det_first`` are sampled only with
+``det_valid``. The block drives ``dec_data`` and the three sideband bits only while
+``dec_valid`` is 1; they are 0 otherwise. Once ``dec_valid`` is 1 it stays 1, with
+data unchanged, until the beat is taken. ``det_valid`` may fall without a transfer.
+
+Detector beat
+-------------
+
+A symbol is 1,024 beats, beat ``k`` (0 to 1023) carrying bin ``k`` of each of the four
+80 MHz segments of both streams. Beat 0 comes with ``det_first`` = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of ``det_data``
+   * - tone ``i`` = 4 x stream + segment (0 to 7)
+     - ``[66*i +: 66]``
+   * - LLR ``j`` of a tone (0 to 11), signed 5 bit
+     - ``[5*j +: 5]`` of the tone
+   * - weight of a tone, unsigned 6 bit
+     - ``[60 +: 6]`` of the tone
+
+Bin ``k`` of segment ``g`` is mask bin ``1024*g + k``.
+
+Tone selection and weighting
+----------------------------
+
+The mask holds a 2-bit code for every bin of every segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - meaning
+     - action
+   * - 0
+     - unused
+     - dropped
+   * - 1
+     - data
+     - kept
+   * - 2
+     - pilot
+     - dropped
+   * - 3
+     - reserved
+     - dropped, ``ERROR.MASK_CODE`` set
+
+Only segments named in ``RU_CFG.SEG_MASK`` are kept. The data tones of segment ``g``
+are numbered ``t`` = 0, 1, 2, ... in rising bin order. A segment keeps at most N_SD
+data tones. If the mask gives fewer, the block appends zero tones (every LLR 0) after
+beat 1023 until the segment holds N_SD, and sets ``ERROR.TONE_COUNT``; it also sets
+it when the mask gives more, and drops the extra ones.
+
+Each LLR ``x`` of a kept tone with weight ``w`` becomes
+
+    ``y = sat15( floor( (x * w + 16) / 32 ) )``
+
+where ``sat15`` limits to the range -15 to +15. A weight of 32 is unity.
+
+RU sizes
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RU_SIZE``
+     - RU
+     - N_SD
+     - D
+     - M = N_SD / D
+     - words W = D x ceil(M/2)
+     - beats per symbol and segment
+   * - 0
+     - 26
+     - 24
+     - 1
+     - 24
+     - 12
+     - 6
+   * - 1
+     - 52
+     - 48
+     - 3
+     - 16
+     - 24
+     - 12
+   * - 2
+     - 106
+     - 102
+     - 6
+     - 17
+     - 54
+     - 25.5
+   * - 3
+     - 242
+     - 234
+     - 9
+     - 26
+     - 117
+     - 58.5
+   * - 4
+     - 484
+     - 468
+     - 12
+     - 39
+     - 240
+     - 117
+   * - 5
+     - 996
+     - 980
+     - 20
+     - 49
+     - 500
+     - 245
+
+A symbol gives ``N_seg x N_SD / 4`` decoder beats, ``N_seg`` being the number of
+active segments: 6, 12, 26 (last one half), 59 (last one half), 117 or 245 beats in
+one segment, 490 beats for 2x996 and 980 for 4x996.
+
+Supported ``SEG_MASK`` values are one segment (``0001``, ``0010``, ``0100``,
+``1000``) with any RU size, and ``0011``, ``1100`` and ``1111`` with RU 996.
+
+Decoder beat
+------------
+
+The tone mapper of the transmitter put codeword tone ``k = a*M + b`` (row ``a`` < D,
+column ``b`` < M) on data tone ``t = D*b + a``. The block undoes this per stream and
+segment, giving each the tone sequence ``T[s][g][k]``, ``k`` = 0 to N_SD - 1, and
+then undoes the segment and stream parsers, both of which work in blocks of six LLRs
+(four-bit pairs of 4096-QAM, one encoder, equal segments):
+
+* the block sequence of segment ``g`` of stream ``s`` is LLRs 0 to 5 of
+  ``T[s][g][0]``, LLRs 6 to 11 of ``T[s][g][0]``, LLRs 0 to 5 of ``T[s][g][1]``,
+  and so on;
+* block ``m`` of stream ``s`` is block ``floor(m / N_seg)`` of the
+  ``(m mod N_seg)``-th active segment, counting active segments from segment 0
+  upwards;
+* block ``n`` of the output is block ``floor(n / 2)`` of stream ``n mod 2``.
+
+A decoder beat is 16 consecutive blocks, LLR ``i`` (0 to 95) at ``dec_data[5*i +: 5]``,
+the first in codeword order at bit 0. The last beat of a symbol is half full when
+``N_seg x N_SD`` is not a multiple of 4, and then has ``dec_half`` = 1.
+
+Registers
+---------
+
+Accesses are four-phase. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr``
+and ``cfg_wdata`` and holds them until ``cfg_ack`` rises, then lowers ``cfg_req``; the
+block lowers ``cfg_ack`` in a later cycle, and a new request may start once
+``cfg_ack`` is 0. A read of an address not listed returns 0, and a write to it is
+dropped; both are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x7D4A0104
+     - ``[31:4]`` 0x7D4A010, ``[3:0]`` tone lanes
+   * - 0x001
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0]`` ENABLE: symbols are accepted
+   * - 0x002
+     - ``RU_CFG``
+     - RW
+     - 0x000000F5
+     - ``[2:0]`` RU_SIZE, ``[7:4]`` SEG_MASK
+   * - 0x003
+     - ``STATUS``
+     - RO
+     - 0x00000001
+     - ``[0]`` IDLE: no symbol in the block; ``[1]`` INPUT_IDLE: no symbol in the
+       input region; ``[31:16]`` symbols sent to the decoder, wrapping
+   * - 0x004
+     - ``ERROR``
+     - RW1C
+     - 0
+     - ``[0]`` FIRST_EARLY, ``[1]`` FIRST_LATE, ``[2]`` TONE_COUNT, ``[3]``
+       MASK_CODE, ``[4]`` CFG_INVALID, ``[5]`` CORE_RESET: the core domain left reset
+   * - 0x005
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - ``[5:0]`` one enable per ``ERROR`` bit
+   * - 0x100 to 0x1FF
+     - ``MASK[w]``
+     - RW
+     - not reset
+     - word ``w`` of the mask, see below
+
+``ID``, ``ERROR`` and ``IRQ_ENABLE`` live in the ``cfg_clk`` domain. ``CTRL``,
+``RU_CFG``, ``STATUS`` and the mask live in the ``core_clk`` domain and are reached
+through the register bridge, so their accesses take longer.
+
+Mask word ``w`` holds bins ``4w`` to ``4w+3`` of all four segments: the code of bin
+``k`` of segment ``g`` is at bits ``[2*(4*g + k - 4*w) +: 2]``.
+
+A write of ``RU_CFG`` with an unsupported combination is dropped and sets
+``ERROR.CFG_INVALID``.
+
+Configuration and symbol boundaries
+-----------------------------------
+
+The block takes ``RU_CFG`` when it accepts beat 0 of a symbol, and that symbol keeps
+these settings until its last decoder beat, whatever is written later. When
+``SEG_MASK`` or ``RU_SIZE`` differs from the previous symbol's, ``det_ready`` stays 0
+at beat 0 until the previous symbol has left the decoder port.
+
+Clearing ``CTRL.ENABLE`` lets the symbol in progress finish and holds ``det_ready`` at
+0 before the next beat 0. A mask access waits until no symbol is in the input region;
+an access that is waiting holds off the next beat 0 until it is done. To change the
+RU, software clears ENABLE, waits for ``STATUS.INPUT_IDLE``, writes the mask and
+``RU_CFG``, and sets ENABLE again. Mask writes with ENABLE set are allowed, but a
+symbol can then start between two of them.
+
+Where requests meet on one resource, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - mask access and beat 0 of a symbol in the same cycle
+     - the mask access goes first
+   * - mask access and a symbol in the input region
+     - the access waits for the symbol's last beat to be selected
+   * - ``RU_CFG`` write and beat 0 in the same cycle
+     - order is free: the symbol gets either the old or the new value, never a mix
+   * - ``RU_CFG`` write during a symbol
+     - taken by the next symbol
+   * - bank read and bank write of one word
+     - the block orders them; not visible at the pins
+
+Framing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+   * - beat 0 expected, ``det_first`` = 0
+     - beat taken and dropped, ``ERROR.FIRST_LATE`` set
+   * - beat ``k`` > 0 expected, ``det_first`` = 1
+     - ``det_ready`` 0 while the block fills beats ``k`` to 1023 with zero LLRs, then
+       the beat is taken as beat 0 of the next symbol, ``ERROR.FIRST_EARLY`` set
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer
+of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - seen by the other domain
+   * - ``core_rst_n``
+     - 8 rising edges of ``core_clk``
+     - every core-domain control register, ``CTRL`` and ``RU_CFG`` to reset values,
+       symbols in flight are lost; ``det_ready`` and ``dec_valid`` are 0 from
+       assertion
+     - a register access to a core register waits and completes after release;
+       ``ERROR.CORE_RESET`` is set after release
+   * - ``cfg_rst_n``
+     - 8 rising edges of ``cfg_clk``, with ``core_clk`` running
+     - ``ERROR``, ``IRQ_ENABLE``, the register port; ``cfg_ack`` is 0 from assertion;
+       a mask or register access waiting in the core domain is cancelled
+     - nothing else: symbols keep flowing with the core registers unchanged
+
+During either reset the port of that domain takes no transfer. The mask contents
+survive both resets. The first access after a reset may come in the first cycle after
+release.
