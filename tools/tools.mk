@@ -1,0 +1,23 @@
+# synthesis, layout and equivalence tools of this flow
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 6
+export SYNTH_THREADS := $(THREADS)
+export SYNTH_TOP := tdmap
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# synth OUT_DIR SDC FILES...
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# layout LOG SCRIPT: one stage of the flow, in a fresh session
+LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log
+
+# equivalence JOB
+EQUIV = $(EQUIV_TOOL) --config
+
+tool-versions:
+	@$(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version
+.PHONY: tool-versions
