@@ -1,0 +1,409 @@
+module tdmap_deparse
+  import tdmap_pkg::*;
+#(
+  parameter int BEAT_SLOTS = 7
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic                              rd_sym_start,
+  input  sym_cfg_t                          rd_cfg,
+  output logic [LANES-1:0]                  rd_req,
+  input  logic [LANES-1:0]                  rd_valid,
+  input  logic [LANES-1:0][WORD_BITS-1:0]   rd_word,
+  input  logic [LANES-1:0]                  rd_single,
+
+  output logic                              beat_valid,
+  output logic [DEC_BITS-1:0]               beat_data,
+  output logic                              beat_first,
+  output logic                              beat_last,
+  output logic                              beat_half,
+  input  logic                              beat_taken,
+  input  logic                              port_stall,
+  output logic                              xbar_busy
+);
+
+  localparam int HALF_BITS = TONE_BITS / 2;
+  localparam int BLOCKS = DEC_LLRS / 6;
+  localparam int HOLD_SLOTS = 3;
+
+  // symbol start and configuration
+  logic       busy;
+  logic       start_pending;
+  sym_cfg_t   pending_cfg;
+  logic       start_now;
+  sym_cfg_t   start_cfg;
+
+  logic [3:0] seg_mask;
+  logic [2:0] tones_per_beat;
+  logic [9:0] sym_tones;
+  logic [8:0] sym_words;
+  logic [4:0] row_words;
+  logic       odd_columns;
+  logic [9:0] sym_beats;
+  logic [2:0] last_beat_tones;
+  logic       half_symbol;
+
+  logic [2:0] start_tones_per_beat;
+  logic [9:0] start_tones;
+  logic [9:0] start_beats;
+
+  assign start_now = !busy && (rd_sym_start || start_pending);
+  assign start_cfg = start_pending ? pending_cfg : rd_cfg;
+
+  always_comb begin
+    start_tones = ru_data_tones(start_cfg.ru_size);
+    case (start_cfg.seg_mask)
+      4'b1111: start_tones_per_beat = 3'd1;
+      4'b0011, 4'b1100: start_tones_per_beat = 3'd2;
+      default: start_tones_per_beat = 3'd4;
+    endcase
+    case (start_tones_per_beat)
+      3'd1: start_beats = start_tones;
+      3'd2: start_beats = {1'b0, start_tones[9:1]};
+      default: start_beats = {2'b00, start_tones[9:2]} + {9'd0, start_tones[1]};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (start_now) begin
+      start_pending <= start_pending && rd_sym_start;
+    end else if (rd_sym_start) begin
+      start_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_sym_start && (busy || start_pending)) begin
+      pending_cfg <= rd_cfg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_mask <= 4'd0;
+      tones_per_beat <= 3'd1;
+      sym_tones <= 10'd0;
+      sym_words <= 9'd0;
+      row_words <= 5'd0;
+      odd_columns <= 1'b0;
+      sym_beats <= 10'd0;
+      last_beat_tones <= 3'd1;
+      half_symbol <= 1'b0;
+    end else if (start_now) begin
+      seg_mask <= start_cfg.seg_mask;
+      tones_per_beat <= start_tones_per_beat;
+      sym_tones <= start_tones;
+      sym_words <= ru_words(start_cfg.ru_size);
+      row_words <= ru_word_columns(start_cfg.ru_size);
+      odd_columns <= ru_columns(start_cfg.ru_size)[0];
+      sym_beats <= start_beats;
+      last_beat_tones <= (start_tones_per_beat == 3'd4 && start_tones[1]) ? 3'd2 : start_tones_per_beat;
+      half_symbol <= start_tones_per_beat == 3'd4 && start_tones[1];
+    end
+  end
+
+  // read issue
+  logic [8:0] words_left;
+  logic [4:0] column;
+  logic [9:0] tones_issued;
+  logic [1:0] open_age;
+  logic [3:0] booked;
+  logic       issued;
+
+  logic       next_single;
+  logic [1:0] next_tones;
+  logic [1:0] open_tones;
+  logic [9:0] open_start;
+  logic [9:0] open_room;
+  logic [2:0] open_size;
+  logic [2:0] missing;
+  logic [2:0] needed_words;
+  logic       must_read;
+  logic       opens_beat;
+  logic [1:0] new_beats;
+  logic [4:0] booked_after;
+  logic       grant;
+
+  assign next_single = odd_columns && (column == row_words - 5'd1);
+  assign next_tones = next_single ? 2'd1 : 2'd2;
+  assign open_tones = tones_issued[1:0] & (tones_per_beat[1:0] - 2'd1);
+  assign open_start = tones_issued - {8'd0, open_tones};
+  assign open_room = sym_tones - open_start;
+  assign open_size = (open_room < {7'd0, tones_per_beat}) ? open_room[2:0] : tones_per_beat;
+  assign missing = open_size - {1'b0, open_tones};
+  assign needed_words = (missing + {2'd0, next_single} + 3'd1) >> 1;
+
+  // A beat whose first tone is already read must be completed by a read issued at most
+  // two cycles after that first read, else its oldest word misses the port latency.
+  assign must_read = (open_tones != 2'd0) && (open_age != 2'd0 || needed_words > 3'd1);
+
+  assign opens_beat = (open_tones == 2'd0) || ({1'b0, open_tones} + {1'b0, next_tones} > open_size);
+  assign new_beats = (tones_per_beat == 3'd1) ? next_tones : {1'b0, opens_beat};
+  assign booked_after = {1'b0, booked} - {4'd0, beat_taken} + {3'd0, new_beats};
+
+  assign grant = busy && (words_left != 9'd0) && (booked_after <= 5'(BEAT_SLOTS))
+                 && (must_read || (open_tones == 2'd0 && !issued));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_left <= 9'd0;
+      column <= 5'd0;
+      tones_issued <= 10'd0;
+      open_age <= 2'd0;
+    end else if (start_now) begin
+      words_left <= ru_words(start_cfg.ru_size);
+      column <= 5'd0;
+      tones_issued <= 10'd0;
+      open_age <= 2'd0;
+    end else begin
+      if (grant) begin
+        words_left <= words_left - 9'd1;
+        column <= next_single || column == row_words - 5'd1 ? 5'd0 : column + 5'd1;
+        tones_issued <= tones_issued + {8'd0, next_tones};
+      end
+      if (grant && opens_beat) begin
+        open_age <= 2'd0;
+      end else if (open_age != 2'd3) begin
+        open_age <= open_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      booked <= 4'd0;
+    end else if (grant) begin
+      booked <= booked_after[3:0];
+    end else begin
+      booked <= booked - {3'd0, beat_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req <= '0;
+      issued <= 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        rd_req[l] <= grant && seg_mask[l % SEGMENTS];
+      end
+      issued <= grant;
+    end
+  end
+
+  // word arrival, two cycles after the read
+  logic issued_single;
+  logic flight_valid;
+  logic flight_single;
+  logic arrive_valid;
+  logic arrive_single;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_single <= 1'b0;
+      flight_valid <= 1'b0;
+      flight_single <= 1'b0;
+      arrive_valid <= 1'b0;
+      arrive_single <= 1'b0;
+    end else begin
+      issued_single <= grant && next_single;
+      flight_valid <= issued;
+      flight_single <= issued_single;
+      arrive_valid <= flight_valid;
+      arrive_single <= flight_single;
+    end
+  end
+
+  // realignment control, shared by every lane
+  logic [1:0] held;
+  logic [9:0] beats_done;
+  logic [1:0] arrive_tones;
+  logic [2:0] available;
+  logic [2:0] beat_tones;
+  logic       emit;
+  logic       emit_last;
+  logic       leftover;
+
+  assign arrive_tones = !arrive_valid ? 2'd0 : (arrive_single ? 2'd1 : 2'd2);
+  assign available = {1'b0, held} + {1'b0, arrive_tones};
+  assign emit_last = beats_done == sym_beats - 10'd1;
+  assign beat_tones = emit_last ? last_beat_tones : tones_per_beat;
+  assign emit = busy && (available >= beat_tones);
+  assign leftover = emit && (available > beat_tones);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      held <= 2'd0;
+      beats_done <= 10'd0;
+    end else if (start_now) begin
+      busy <= 1'b1;
+      held <= 2'd0;
+      beats_done <= 10'd0;
+    end else if (emit) begin
+      busy <= !emit_last;
+      held <= {1'b0, leftover};
+      beats_done <= beats_done + 10'd1;
+    end else begin
+      held <= available[1:0];
+    end
+  end
+
+  // slot selects
+  logic [3:0] take_held;
+  logic [3:0] take_low;
+  logic [3:0] take_high;
+  logic [HOLD_SLOTS-1:0] load_low;
+  logic [HOLD_SLOTS-1:0] load_high;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      take_held[j] = j < held && j < beat_tones;
+      take_low[j] = j == held && arrive_tones != 2'd0 && j < beat_tones;
+      take_high[j] = j == held + 1 && arrive_tones == 2'd2 && j < beat_tones;
+    end
+    for (int i = 0; i < HOLD_SLOTS; i++) begin
+      load_low[i] = !emit && i == held && arrive_tones != 2'd0;
+      load_high[i] = (!emit && i == held + 1 && arrive_tones == 2'd2) || (leftover && i == 0);
+    end
+  end
+
+  // realignment buffer and beat tones
+  logic [LANES-1:0][HOLD_SLOTS-1:0][TONE_BITS-1:0] hold_tone;
+  logic [LANES-1:0][3:0][TONE_BITS-1:0] slot_tone;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        if (load_low[i]) begin
+          hold_tone[l][i] <= rd_word[l][TONE_BITS-1:0];
+        end else if (load_high[i]) begin
+          hold_tone[l][i] <= rd_word[l][WORD_BITS-1:TONE_BITS];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar j = 0; j < 4; j++) begin : g_slot
+      logic [TONE_BITS-1:0] from_word;
+      assign from_word = {TONE_BITS{take_low[j]}} & rd_word[l][TONE_BITS-1:0]
+                       | {TONE_BITS{take_high[j]}} & rd_word[l][WORD_BITS-1:TONE_BITS];
+      if (j < HOLD_SLOTS) begin : g_held
+        assign slot_tone[l][j] = from_word | {TONE_BITS{take_held[j]}} & hold_tone[l][j];
+      end else begin : g_word
+        assign slot_tone[l][j] = from_word;
+      end
+    end
+  end
+
+  // segment and stream parser order
+  logic       four_segments;
+  logic       two_low;
+  logic       two_high;
+  logic [3:0] one_segment;
+  logic [DEC_BITS-1:0] packed_beat;
+
+  assign four_segments = seg_mask == 4'b1111;
+  assign two_low = seg_mask == 4'b0011;
+  assign two_high = seg_mask == 4'b1100;
+  assign one_segment = (four_segments || two_low || two_high) ? 4'b0000 : seg_mask;
+
+  always_comb begin
+    for (int n = 0; n < BLOCKS; n++) begin
+      int s;
+      int i;
+      int base;
+      s = n % 2;
+      i = n / 2;
+      base = SEGMENTS * s;
+      packed_beat[HALF_BITS*n +: HALF_BITS] =
+          {HALF_BITS{four_segments}} & slot_tone[base + i % 4][0][HALF_BITS*(i / 4) +: HALF_BITS]
+        | {HALF_BITS{two_low}} & slot_tone[base + i % 2][i / 4][HALF_BITS*((i / 2) % 2) +: HALF_BITS]
+        | {HALF_BITS{two_high}} & slot_tone[base + 2 + i % 2][i / 4][HALF_BITS*((i / 2) % 2) +: HALF_BITS];
+      for (int g = 0; g < SEGMENTS; g++) begin
+        packed_beat[HALF_BITS*n +: HALF_BITS] = packed_beat[HALF_BITS*n +: HALF_BITS]
+          | {HALF_BITS{one_segment[g]}} & slot_tone[base + g][i / 2][HALF_BITS*(i % 2) +: HALF_BITS];
+      end
+    end
+  end
+
+  // beat register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      beat_data <= packed_beat;
+      beat_first <= beats_done == 10'd0;
+      beat_last <= emit_last;
+      beat_half <= emit_last && half_symbol;
+    end
+  end
+
+  assign xbar_busy = busy || start_pending || booked != 4'd0;
+
+  // read-to-port latency: the last beat that a read touches must leave the port within six
+  // cycles of the read, unless the port stalled meanwhile
+  localparam int CHECK_AGE = 8;
+  logic [31:0] booked_total;
+  logic [31:0] taken_total;
+  logic [CHECK_AGE:0] track_valid;
+  logic [CHECK_AGE:0] track_stall;
+  logic [CHECK_AGE:0][31:0] track_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      booked_total <= 32'd0;
+      taken_total <= 32'd0;
+      track_valid <= '0;
+      track_stall <= '0;
+      track_end <= '0;
+    end else begin
+      if (grant) begin
+        booked_total <= booked_total + 32'(new_beats);
+      end
+      if (beat_taken) begin
+        taken_total <= taken_total + 32'd1;
+      end
+      track_valid[0] <= grant;
+      track_stall[0] <= 1'b0;
+      track_end[0] <= booked_total + 32'(new_beats);
+      for (int k = 0; k < CHECK_AGE; k++) begin
+        track_valid[k + 1] <= track_valid[k];
+        track_stall[k + 1] <= track_stall[k] || (k != 0 && port_stall);
+        track_end[k + 1] <= track_end[k];
+      end
+    end
+  end
+
+  read_to_port: assert property (@(posedge clk) disable iff (!rst_n)
+    track_valid[CHECK_AGE] && !track_stall[CHECK_AGE] |-> taken_total - track_end[CHECK_AGE] < 32'h8000_0000);
+
+  // bank answers
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_check
+    bank_answer: assert property (@(posedge clk) disable iff (!rst_n)
+      seg_mask[l % SEGMENTS] && busy |-> rd_valid[l] == arrive_valid && (!rd_valid[l] || rd_single[l] == arrive_single));
+  end
+
+  // scheduling assumptions of the realignment buffer
+  leftover_high: assert property (@(posedge clk) disable iff (!rst_n)
+    leftover |-> held < beat_tones && arrive_tones == 2'd2 && available == beat_tones + 3'd1);
+  hold_room: assert property (@(posedge clk) disable iff (!rst_n)
+    busy && !emit |-> available <= 3'(HOLD_SLOTS));
+  arrive_in_symbol: assert property (@(posedge clk) disable iff (!rst_n)
+    arrive_valid |-> busy);
+  booked_room: assert property (@(posedge clk) disable iff (!rst_n)
+    booked <= 4'(BEAT_SLOTS));
+  start_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !(rd_sym_start && start_pending && !start_now));
+
+endmodule
