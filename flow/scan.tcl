@@ -1,0 +1,188 @@
+# scan insertion by odb: flop swap after the floorplan, stitching after global placement
+
+proc scan_net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { return NULL }
+    return [$iterm getNet]
+}
+
+# The first stage of a synchronizer must feed its second stage and nothing
+# else, and a set/reset flop has no scan twin, so neither joins a chain.
+proc scan_exclusion {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $master]} {
+        return "asynchronous clear, no scan twin in the kit"
+    }
+    if {[regexp {u_sync\w*\.stage_q\[0\]} $name]} {
+        return "first stage of a synchronizer"
+    }
+    if {![string match DFFHQN* $master]} {
+        return "not a flop of the design"
+    }
+    return ""
+}
+
+proc swap_scan_flops {report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    set excluded {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(DFFHQN|DFFASRHQN)x(\d)_ASAP7_75t_(\w+)$} $master -> kind size flavour]} continue
+        set reason [scan_exclusion $inst]
+        if {$reason ne ""} {
+            lappend excluded [list [$inst getName] $master $reason]
+            continue
+        }
+        set name [$inst getName]
+        set nets [lmap pin {CLK D QN} { scan_net_of $inst $pin }]
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+        foreach pin {CLK D QN} net $nets {
+            if {$net ne "NULL"} { [$twin findITerm $pin] connect $net }
+        }
+        [$twin findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    global_connect
+    set out [open $report w]
+    foreach row $excluded {
+        puts $out [join $row "\t"]
+    }
+    close $out
+    puts "scan: $swapped flops swapped to scan flops, [llength $excluded] left out (see $report)"
+}
+
+# branch of a scan flop, by the cell that drives its clock
+proc scan_branch {inst} {
+    set net [scan_net_of $inst CLK]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [string map {\\ {}} [[$iterm getInst] getName]]
+        if {[regexp {u_clocks\.u_mux_(core|cfg)\.} $driver -> branch]} { return $branch }
+        if {[regexp {u_clocks\.u_cg_(\w+)\.} $driver -> branch]} { return $branch }
+        return "other:$driver"
+    }
+    return "other:undriven"
+}
+
+# flops in a serpentine over bands of the die, so that each chain stays local
+proc scan_serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc scan_port_net {block name} {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+proc stitch_scan_chains {count report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set band [expr {10.0 * [$block getDbUnitsPerMicron]}]
+
+    # flops by clock branch
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        dict lappend branches [scan_branch $inst] $inst
+    }
+    foreach branch [dict keys $branches] {
+        if {[string match other:* $branch]} {
+            error "scan: flops clocked from $branch"
+        }
+    }
+
+    # The cfg_clk flops take one chain of their own. The core_clk branches
+    # share the others by flop count, at least one chain each.
+    set core_branches [lsearch -all -inline -not -exact [dict keys $branches] cfg]
+    set core_flops 0
+    foreach branch $core_branches {
+        incr core_flops [llength [dict get $branches $branch]]
+    }
+    set free [expr {$count - 1}]
+    set shares {}
+    foreach branch $core_branches {
+        set share [expr {max(1, int(round(double($free) * [llength [dict get $branches $branch]] / $core_flops)))}]
+        dict set shares $branch $share
+    }
+    while {[tcl::mathop::+ {*}[dict values $shares]] != $free} {
+        set over [expr {[tcl::mathop::+ {*}[dict values $shares]] > $free}]
+        set best ""
+        foreach branch $core_branches {
+            set flops [llength [dict get $branches $branch]]
+            set share [dict get $shares $branch]
+            if {$over && $share == 1} continue
+            set load [expr {double($flops) / ($over ? $share - 1 : $share)}]
+            if {$best eq "" || ($over ? $load < $best_load : $load > $best_load)} {
+                set best $branch
+                set best_load $load
+            }
+        }
+        if {$best eq ""} {
+            error "scan: $count chains cannot give each clock branch one"
+        }
+        dict incr shares $best [expr {$over ? -1 : 1}]
+    }
+    dict set shares cfg 1
+    puts "scan: chains by branch $shares"
+
+    # stitch
+    set and_gate [$db findMaster AND2x2_ASAP7_75t_L]
+    set test_mode [scan_port_net $block test_mode]
+    set out [open $report w]
+    set chain 0
+    foreach branch [concat cfg $core_branches] {
+        set ordered [scan_serpentine [dict get $branches $branch] $band]
+        set pieces [dict get $shares $branch]
+        set length [expr {int(ceil(double([llength $ordered]) / $pieces))}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            set flops [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
+            set previous [scan_port_net $block "scan_in\[$chain\]"]
+            foreach inst $flops {
+                [$inst findITerm SI] connect $previous
+                set previous [scan_net_of $inst QN]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
+                    [$inst findITerm QN] connect $previous
+                }
+            }
+
+            # scan_out is 0 in functional mode, so the chain end passes an AND with test_mode
+            set port_net [scan_port_net $block "scan_out\[$chain\]"]
+            foreach iterm [$port_net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set tie [$iterm getInst]
+                $iterm disconnect
+                if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+            }
+            set gate [odb::dbInst_create $block $and_gate "scan_out_gate_$chain"]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect $test_mode
+            [$gate findITerm Y] connect $port_net
+            lassign [[lindex $flops end] getLocation] x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            puts $out [join [list $chain $branch [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]] "\t"]
+            incr chain
+        }
+    }
+    close $out
+    global_connect
+    puts "scan: $chain chains stitched (see $report)"
+}

@@ -1,0 +1,41 @@
+# libraries
+set platform_dir $::env(PLATFORM_DIR)
+set vt_flavours {L R SL}
+set lib_flavours {LVT RVT SLVT}
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# floorplan
+set core_utilization 0.63
+set aspect_ratio 1.4
+set core_margin 1.08
+set west_column 30.0
+set east_column 20.0
+set spine 20.0
+set macro_halo 2.0
+set pair_gap 0.0
+set min_row_width 14.0
+set tap_distance 25
+
+# pins
+set edge_layers {M4 M6}
+set south_layers {M5 M7}
+set south_pin_reach 40.0
+set pin_mask_clearance 2.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4}
+set m6_strap {0.288 0.096 5.4}
+set m7_strap {0.544 0.128 10.8}
+set m8_strap {1.6 4.0 25.0}
+set m9_strap {1.6 10.9 25.0}
+set bump_pitch 50.0
+
+# placement
+set place_density 0.70
+set gate_rise 100.0
+set scan_chain_count 16
+set max_routing_layer M7
+set min_routing_layer M2
