@@ -2,7 +2,7 @@ module tdmap_bank
   import tdmap_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int QUEUE_DEPTH = 20
+  parameter int QUEUE_DEPTH = 26
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -33,6 +33,8 @@ module tdmap_bank
 
   // Room is kept for the eight tones that may follow a falling bank_room, plus the
   // tone at the port and the one in the input register that the count does not see yet.
+  // With neither port stalling the queue held at most 16 words over every RU size and
+  // stride, so the default depth of 26 keeps bank_room high in that case.
   localparam int ROOM_MARGIN = 10;
 
   typedef struct packed {

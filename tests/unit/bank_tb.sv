@@ -1,5 +1,8 @@
-module bank_tb;
+module bank_tb
   import tdmap_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 26
+);
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -8,7 +11,7 @@ module bank_tb;
   localparam int IN_FLIGHT = 8;
   localparam int PIPE = IN_FLIGHT - 1;
   localparam int READ_START_DELAY = 3;
-  localparam int MAX_SYMBOLS = 1200;
+  localparam int MAX_SYMBOLS = 1500;
 
   typedef enum int {STEADY, PAIRS, RANDOM} pattern_t;
 
@@ -43,7 +46,7 @@ module bank_tb;
   logic                 rd_single;
   logic                 rd_done;
 
-  tdmap_bank #(.LANE(LANE)) dut (
+  tdmap_bank #(.LANE(LANE), .QUEUE_DEPTH(QUEUE_DEPTH)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .tone_valid(tone_valid),
@@ -68,6 +71,8 @@ module bank_tb;
   int peak;
   int room_stalls;
   int words_checked;
+  int source_symbol;
+  int peak_symbol;
 
   // symbol program
   symbol_t program_list [MAX_SYMBOLS];
@@ -195,6 +200,7 @@ module bank_tb;
       @(posedge clk);
       launch_start <= 1'b0;
       launched[n] = 1'b1;
+      source_symbol = n;
       if (!lane_active(n)) begin
         continue;
       end
@@ -296,8 +302,9 @@ module bank_tb;
         read_finished[active_order[done_reads]] = 1'b1;
         done_reads++;
       end
-      if (dut.occupancy > peak) begin
-        peak = dut.occupancy;
+      if (int'(dut.occupancy) > peak) begin
+        peak = int'(dut.occupancy);
+        peak_symbol = source_symbol;
       end
       if (rd_valid) begin
         check_word(read_symbol, read_index);
@@ -335,12 +342,24 @@ module bank_tb;
 
   // programs
   task automatic build_program();
+    int only_ru;
     symbols = 0;
     if (test_name == "peak") begin
       // every stride of every RU size once, in chains of the stride update
-      for (int ru = 0; ru <= 5; ru++) begin
+      if (!$value$plusargs("ru=%d", only_ru)) begin
+        only_ru = -1;
+      end
+      // RU996 runs twice, with the read pattern of four segments and of one
+      for (int pass = 0; pass < 7; pass++) begin
+        int ru;
         int modulus;
         bit seen [512];
+        pattern_t pattern;
+        ru = (pass < 6) ? pass : 5;
+        pattern = (pass == 5) ? STEADY : PAIRS;
+        if (only_ru >= 0 && ru != only_ru) begin
+          continue;
+        end
         modulus = int'(ru_words(3'(ru))) - 1;
         for (int s = 0; s < 512; s++) begin
           seen[s] = 1'b0;
@@ -351,7 +370,7 @@ module bank_tb;
             continue;
           end
           stride = start;
-          add_symbol(3'(ru), 4'b0001, start, ru == 5 ? STEADY : PAIRS);
+          add_symbol(3'(ru), 4'b0001, start, pattern);
           seen[stride] = 1'b1;
           forever begin
             stride = (stride * int'(ru_distance(3'(ru)))) % modulus;
@@ -359,9 +378,9 @@ module bank_tb;
               break;
             end
             seen[stride] = 1'b1;
-            add_symbol(3'(ru), 4'b0001, 0, ru == 5 ? STEADY : PAIRS);
+            add_symbol(3'(ru), 4'b0001, 0, pattern);
           end
-          add_symbol(3'(ru), 4'b0001, 0, ru == 5 ? STEADY : PAIRS);
+          add_symbol(3'(ru), 4'b0001, 0, pattern);
         end
       end
     end else if (test_name == "stalls") begin
@@ -425,6 +444,8 @@ module bank_tb;
     peak = 0;
     room_stalls = 0;
     words_checked = 0;
+    source_symbol = 0;
+    peak_symbol = 0;
 
     repeat (4) @(posedge clk);
     reset_request <= 1'b0;
@@ -437,7 +458,10 @@ module bank_tb;
 
     repeat (4) @(posedge clk);
     $display("bench: %0d words checked, peak queue occupancy %0d of %0d, %0d cycles without room",
-             words_checked, peak, dut.QUEUE_DEPTH, room_stalls);
+             words_checked, peak, QUEUE_DEPTH, room_stalls);
+    $display("bench: peak while writing symbol %0d (RU code %0d, write stride %0d, previous stride %0d)",
+             peak_symbol, program_list[peak_symbol].ru, program_list[peak_symbol].stride,
+             peak_symbol > 0 ? program_list[peak_symbol - 1].stride : 0);
     if (done_writes != actives || done_reads != actives) begin
       $error("bench: %0d symbols written and %0d read, expected %0d", done_writes, done_reads, actives);
       errors++;
