@@ -152,14 +152,18 @@ def tone_bins(placement, n_sd, symbol, rng):
     return sorted(rng.sample(range(BINS), n_sd))
 
 
-def read_schedule(segments, distance, columns, word_columns, n_sd):
+def read_schedule(segments, distance, columns, word_columns, n_sd, dense):
     # (cycle offset, logical word, last read of that word)
     word_of_tone = []
     for a in range(distance):
         for b in range(columns):
             word_of_tone.append(a * word_columns + b // 2)
     reads = []
-    if segments == 1:
+    if segments == 1 and dense:
+        # alternative: a word a cycle, a beat every two cycles
+        for j in range(distance * word_columns):
+            reads.append([j, j, True])
+    elif segments == 1:
         # a beat's words on consecutive cycles, one beat every four cycles
         for beat in range((n_sd + 3) // 4):
             words = sorted(set(word_of_tone[4 * beat:4 * beat + 4]))
@@ -186,7 +190,7 @@ def word_arrivals(bins, distance, columns, word_columns):
     return arrivals
 
 
-def simulate(ru, segments, placement, distance_true, distance, fault, seed):
+def simulate(ru, segments, placement, distance_true, distance, fault, seed, dense=False):
     n_sd = RU_TABLE[ru][0]
     columns, word_columns, words = geometry(n_sd, distance)
     modulus = words - 1
@@ -204,7 +208,7 @@ def simulate(ru, segments, placement, distance_true, distance, fault, seed):
     arrivals = [word_arrivals(tone_bins(placement, n_sd, s, rng), distance, columns, word_columns)
                 for s in range(symbols)]
 
-    schedule = read_schedule(segments, distance, columns, word_columns, n_sd)
+    schedule = read_schedule(segments, distance, columns, word_columns, n_sd, dense)
     memory = [None] * words
     written = [0] * symbols
     read_count = [0] * symbols
@@ -326,6 +330,8 @@ def main():
                         help="replace the distance of one RU size")
     parser.add_argument("--fault", choices=["none", "keep", "read"], default="none",
                         help="keep: write step never updated; read: read step not multiplied by D")
+    parser.add_argument("--dense-one-segment", action="store_true",
+                        help="read a word every cycle in 1-segment mode")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -346,7 +352,8 @@ def main():
             check_maps(ru, d, word_columns, words, steps, args.fault)
             worst = None
             for placement in PLACEMENTS:
-                result = simulate(ru, segments, placement, d_true, d, args.fault, args.seed)
+                result = simulate(ru, segments, placement, d_true, d, args.fault, args.seed,
+                                  args.dense_one_segment)
                 if worst is None:
                     worst = dict(result)
                     continue

@@ -1,0 +1,826 @@
+Specification
+=============
+
+``tdmap`` takes the equalized tones of both spatial streams of a 320 MHz link from the
+MIMO detector, keeps the user's data tones, weights and saturates their LLRs, undoes the
+LDPC tone mapping of each 80 MHz segment in sixteen single-port banks, and gives the LDPC
+decoder 96 LLRs a cycle in codeword order. It runs on ``core_clk`` with a gated trunk of
+four regions and is one flat level.
+
+The pins, registers, beat formats, RU table, framing rules and reset behaviour at the pins
+are fixed in "Interface" and are not repeated here. A reference of the form ("Interface",
+RU sizes) names a section of that document. Unit boundaries and the signals between units
+are fixed in "Microarchitecture". Figures marked *estimate* rest on the abstract or
+typical-only SRAM models or on cell counts assumed before the first synthesis.
+
+Data flow
+---------
+
+A symbol enters as 1,024 detector beats ("Interface", Detector beat). The input stage
+captures each beat, the selector drops every bin that is not a data tone of an active
+segment, and the weighting units scale the kept tones. Each of the eight lanes (stream
+and segment) then writes its tones, two to a word, into its own pair of banks in data
+tone order, and reads them back in codeword order. The deparser gathers the words of the
+active lanes and packs decoder beats ("Interface", Decoder beat), and the output stage
+drives the decoder port. A symbol is written while the previous one is being read, in
+the same words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - job
+   * - input
+     - ``det_valid``, ``det_first`` and ``det_ready`` registers on the ungated branch;
+       ``det_data`` captured every cycle into port registers without an enable; beat
+       counter; framing check ("Interface", Framing)
+   * - selector
+     - reads mask word ``k/4`` in the cycle of beat ``k`` when ``k`` is a multiple of 4
+       and holds it for four beats; keeps code 1 tones of active segments; counts tones
+       per segment, appends fill tones or drops extra ones ("Interface", Tone selection
+       and weighting); flags code 3
+   * - weighting
+     - 2 x ``TONE_LANES`` units; each multiplies 12 LLRs by the weight, adds 16, shifts
+       right by 5 and saturates, in two register stages
+   * - address generator
+     - one per lane; write and read word addresses of the stride scheme, one modular
+       addition a cycle
+   * - bank controller
+     - one per lane; pairing buffer, write queue, read and write arbitration, two bank
+       wrappers, read register, hazard assertion
+   * - deparser
+     - read schedule of the active lanes, realignment after padding words, crossbar to
+       96-LLR beats, reservation of output space, latency assertion
+   * - output
+     - eight-entry beat buffer whose head drives ``dec_*`` from registers; registered
+       ``out_empty``
+   * - sequencer
+     - symbol states, symbol start, per-symbol configuration, stride update, read start,
+       regional clock enables, error events
+   * - register port and bridge
+     - ``cfg_clk`` register file, handshake bridge to ``core_clk``, event channel
+   * - clocks and resets
+     - clock muxes, four regional gates and their enable registers, two reset
+       synchronizers
+
+Input, selection and weighting
+------------------------------
+
+With ``TONE_LANES`` = L each stream has L weighting units, and a beat is taken over
+ceil(4 / L) cycles, segment ``g`` of a beat going to unit ``g mod L`` in cycle
+``floor(g / L)``. ``det_ready`` is low in the cycles between. The selector runs at the
+same pace, and the banks see at most one tone a cycle per lane at every L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TONE_LANES``
+     - cycles per beat
+     - input cycles per symbol
+     - cycles per 4x996 symbol, back to back
+   * - 4
+     - 1
+     - 1,024
+     - 1,024 (the output takes 1,000)
+   * - 3
+     - 2
+     - 2,048
+     - 2,048
+   * - 2
+     - 2
+     - 2,048
+     - 2,048
+
+Three lanes therefore give the throughput of two. Feeding the lanes continuously across
+beat boundaries would need a tone buffer ahead of the weighting, and is not done. Only 4
+lanes meet the throughput requirement. The other values exist for the sizing rule in
+"Floorplan".
+
+The input stage holds each beat in its port registers for one cycle. The selector,
+the two weighting stages and the pairing logic follow, so a tone reaches its bank
+controller 5 cycles after its beat is taken.
+
+Bank layout
+-----------
+
+Each lane writes a symbol of N_SD tones ("Interface", RU sizes) into a bank pair of 512
+words (two ``fakeram_256x128`` macros, 120 of 128 bits used). Tone ``(a, b)`` is row
+``a`` < D and column ``b`` < M of the tone mapper ("Interface", Decoder beat); it
+arrives as data tone ``t = D*b + a``.
+
+Pairing
+  A word holds tones ``(a, 2c)`` in bits ``[59:0]`` and ``(a, 2c+1)`` in ``[119:60]``,
+  for ``c`` < H = ceil(M/2). Even-column tones wait in a pairing buffer of D tones
+  (slot ``a``) until the odd-column tone of the same row arrives, D tones later. When
+  M is odd, column ``M-1`` has no partner: its word is written with the tone alone,
+  the upper half zero, and ``rd_single`` marks it when read (a padding word). A symbol
+  takes W = D*H words.
+
+Write order
+  Words complete in the order ``q = c*D + a``, which is the write position of word
+  ``(a, c)``.
+
+Read order
+  Codeword order is ``j = a*H + c``, the logical word number of word ``(a, c)``.
+
+The layout is one permutation of words per symbol, described by a step. Symbol ``n``
+has a write step ``w`` and a read step ``r = w*D mod (W-1)``:
+
+* write position ``q`` < W-1 goes to physical word ``q*w mod (W-1)``;
+* logical word ``j`` < W-1 is read from physical word ``j*r mod (W-1)``;
+* word W-1 is written and read at physical word W-1 (``q = j = W-1`` is word
+  ``(D-1, H-1)``, last in both orders);
+* the write step of symbol ``n+1`` is the read step of symbol ``n``, and ``w = 1`` for
+  the first symbol after the layout restarts (reset, or a symbol started after a
+  configuration drain, see "Symbols and configuration").
+
+The sequencer multiplies once a symbol to get the next step. The address generators
+add the step modulo W-1 once per access.
+
+Consistency
+  For word ``(a, c)``, ``j*D = a*H*D + c*D = a*W + c*D``, and ``W = 1 (mod W-1)``,
+  so ``j*D = a + c*D = q (mod W-1)``. Then ``j*r = j*w*D = q*w (mod W-1)``: the read
+  of logical word ``j`` finds the word that write position ``q`` stored, for every
+  word but the last, which is fixed in both maps.
+
+  Note that the identity is ``q = j*D``, not ``q*D = j``. For the 996-tone RU, word
+  ``(0, 1)`` has ``j`` = 1 and ``q`` = 20: ``j*D`` = 20 = ``q``, while ``q*D`` = 400.
+
+Permutation
+  A multiplication by ``s`` is a permutation of the residues modulo W-1 when
+  gcd(s, W-1) = 1. Any common divisor of D and W-1 = D*H - 1 divides D*H - (D*H - 1) = 1,
+  so gcd(D, W-1) = 1 for every size. Every step is a power of D modulo W-1 and is
+  coprime to W-1 as well.
+
+In place
+  Write ``q`` of symbol ``n+1`` goes to ``q*r_n``, the physical word of read ``q`` of
+  symbol ``n``. Symbol ``n+1`` therefore fills the words in exactly the order in which
+  symbol ``n`` frees them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - W-1
+     - steps in the cycle (order of D modulo W-1)
+   * - 26
+     - 11
+     - 1 (D = 1, the layout never changes)
+   * - 52
+     - 23
+     - 11
+   * - 106
+     - 53
+     - 26
+   * - 242
+     - 116
+     - 14
+   * - 484
+     - 239
+     - 119
+   * - 996
+     - 499
+     - 249
+
+The step register is 9 bits wide.
+
+Bank and row
+  Physical word ``p`` is in bank ``parity(p)`` (the exclusive-or of its nine bits), at
+  row ``p >> 1``. Since ``parity(p) = p[0] xor parity(p >> 1)``, the row gives
+  ``p >> 1`` and the bank then gives ``p[0]``, so the pair (bank, row) is unique for
+  every ``p``. The largest row is 249. Words ``2i`` and ``2i+1`` share a row in
+  different banks. With the bank taken from ``p[0]`` alone, the model's worst write
+  queue in 4-segment mode with the standard mask grows from 11 to 17 words.
+
+Hazard rule
+-----------
+
+A bank controller keeps four rules:
+
+1. write ``q`` of symbol ``n+1`` is issued only when the read count of symbol ``n``
+   (words whose last read is done) is greater than ``q``, or symbol ``n`` has been read;
+2. the first read of a symbol is issued only after its last write (``wr_done`` of every
+   active lane, then ``rd_sym_start``);
+3. a bank pair holds at most two symbols, one being read and one being written;
+4. beat 0 of symbol ``n+1`` is taken only after symbol ``n-1`` has been read
+   (``rd_done`` of every active lane).
+
+Proof
+  By "In place", the word that write ``q`` of symbol ``n+1`` overwrites is the one
+  that read ``q`` of symbol ``n`` frees, and rule 1 orders the two. By rule 4 no word
+  of symbol ``n-1`` is unread when symbol ``n+1`` starts, so rule 3 follows, and only
+  symbol ``n`` can hold the word. By rule 2 every read of symbol ``n+1`` finds its own
+  data. The argument uses only gcd(D, W-1) = 1 and the step update, so it holds for every
+  RU size, for 2x996 and 4x996 (each lane keeps it alone), and under any stall of
+  either port.
+
+Progress
+  Writes wait only for reads of the previous symbol. Those depend only on their own
+  symbol's writes, which are complete before they start, and on the decoder. No wait
+  is circular, so the banks cannot deadlock. A stalled decoder stops reads; the write
+  queue then fills and ``det_ready`` falls.
+
+Write queue
+  Each controller has an in-order write queue of 24 words. A word enters it when its
+  second tone (or its padding tone) arrives and leaves when rule 1 and the bank allow;
+  a read has the bank first. The address generator steps when a write issues, so
+  entries hold data only. ``bank_room[l]`` is 0 when fewer than 8 entries are free,
+  which covers the beats between the input port and the queue.
+
+``model/hazard_proof.py`` checks, for every RU size and every step of its cycle, that
+both maps are permutations, that write and read of each word meet, and that (bank, row)
+is unique. It then runs a bank pair through the whole step cycle with both ports never
+stalling, 4 lanes, the issue rules above and the read schedule of "Read schedule", and
+checks that no write lands on an unread word, that every symbol leaves in codeword
+order, and rules 2 to 4. Masks tried are the standard 996-tone positions, dense at the
+start or the end of the bins, spread, random, and a late mask followed by an early one.
+The script exits with status 1 on any failure. It fails, as it must, on a wrong D
+(``--distance 996=10``), on a step never updated (``--fault keep``) and on a read step
+not multiplied by D (``--fault read``).
+
+.. list-table:: Worst case over every step and mask, 4 lanes, no port stall
+   :header-rows: 1
+
+   * - RU
+     - active segments
+     - write queue, words
+     - with the standard 996 mask
+     - cycles from a read to the write of its word, fewest
+   * - 26
+     - 1
+     - 2
+     -
+     - 1
+   * - 52
+     - 1
+     - 3
+     -
+     - 1
+   * - 106
+     - 1
+     - 6
+     -
+     - 1
+   * - 242
+     - 1
+     - 5
+     -
+     - 1
+   * - 484
+     - 1
+     - 14
+     -
+     - 1
+   * - 996
+     - 1
+     - 23
+     - 18
+     - 1
+   * - 996
+     - 2
+     - 15
+     - 11
+     - 1
+   * - 996
+     - 4
+     - 15
+     - 11
+     - 1
+
+Rule 1 holds a write back only for the 26- to 484-tone RUs with a late mask followed by
+an early one. Beat 0 never waits for rule 4 at back-to-back rate. The 2- and 4-segment
+modes never lower ``bank_room``. The 1-segment 996-tone RU can, for a few cycles, which
+costs only that mode's throughput.
+
+Read schedule
+-------------
+
+The deparser reads each active lane in codeword order, all active lanes in step. A
+read request (``rd_req``) is answered two cycles later by the read register
+(``rd_valid``). The tones of a word are used whole by one or two beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - segments
+     - per lane and beat
+     - schedule
+   * - 4
+     - 1 tone
+     - one word every other cycle, one beat a cycle; a padding word serves one beat and
+       the next beat cycle is empty (``dec_valid`` 0)
+   * - 2
+     - 2 tones
+     - one word every other cycle, one beat every other cycle; after a padding word a
+       carry register per lane holds the second tone of the next word for the following
+       beat, until the next padding word realigns the lane
+   * - 1
+     - 4 tones
+     - one beat every four cycles; the words that hold the beat's four tones are read
+       on consecutive cycles from the beat's first cycle (two, or three when the beat
+       starts or ends inside a word or holds a padding word); a word that spans two
+       beats is read for each, and only its second read counts as done for rule 1
+
+A 4x996 symbol leaves in 1,000 cycles (980 beats and 20 empty cycles), a 2x996 symbol
+in 1,000 cycles and a 996-tone symbol in one segment in 980 cycles. The smaller RUs in
+one segment take four cycles a beat.
+
+A bank pair thus sees at most one read every other cycle in 2- and 4-segment modes, and
+at most three reads in four cycles in 1-segment mode. Reading a word every cycle in
+1-segment mode leaves each write only the other bank for the whole read, and the
+model's worst queue then reaches 81 words (``--dense-one-segment``).
+
+Crossbar
+--------
+
+Stage 1 takes the read registers of the active lanes and forms each lane's tones for
+the beat (word halves, carry register, re-read word). Stage 2 places them by the
+mode's fixed pattern. Block ``n`` (LLRs ``6n`` to ``6n+5``) of a beat comes from stream
+``n mod 2``; with ``m = floor(n / 2)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segments
+     - lane (active segment number)
+     - tone of the lane in this beat
+     - LLRs of the tone
+   * - 4
+     - ``m mod 4``
+     - 0
+     - 0 to 5 if ``m`` < 4, else 6 to 11
+   * - 2
+     - ``m mod 2``
+     - ``floor(m / 4)``
+     - 0 to 5 if ``floor(m / 2)`` is even, else 6 to 11
+   * - 1
+     - the one active segment
+     - ``floor(m / 2)``
+     - 0 to 5 if ``m`` is even, else 6 to 11
+
+This is the parser rule of "Interface", Decoder beat, for one beat. The last beat of a
+106- or 242-tone symbol in one segment holds 2 tones per stream: blocks 0 to 7 are
+filled, LLRs 48 to 95 are 0, and ``dec_last`` and ``dec_half`` are 1.
+
+Read-to-port latency
+  Counted from the clock edge at which the SRAM takes the read address (the edge
+  that ends the ``rd_req`` cycle) to the first cycle in which the tone is on
+  ``dec_data`` with ``dec_valid`` 1: 4 cycles through the read register, stage 1,
+  stage 2 and the output buffer's head. A tone can wait for the rest of its beat: one
+  cycle for the second tone of a word in 4-segment mode, two cycles for the first word
+  of a 1-segment beat or a carried tone in 2-segment mode. The bound is 6 cycles in
+  every mode while ``dec_ready`` is 1, and ``tdmap_deparse`` asserts it on every tone
+  (in cycles from ``rd_valid``: at most 5).
+
+Back-pressure
+  The output buffer holds 8 beats. The deparser counts the beats it has started and
+  the decoder has not taken, and issues a read only when the beats that it starts still
+  fit in 8.
+  The loop from a beat taken at the port to the next read it allows is 7 cycles, so 8
+  entries keep the 4-segment rate, and a fall of ``dec_ready`` in any cycle of the
+  schedule never finds a beat with nowhere to go. ``dec_ready`` drives only the
+  buffer's read side.
+
+Symbols and configuration
+-------------------------
+
+``sym_cfg_t`` holds SEG_MASK, RU_SIZE and the write step. The sequencer builds it for
+the next symbol and every unit takes it with beat 0 ("Interface", Configuration and
+symbol boundaries). It travels with the symbol: the bank controllers keep the write
+symbol's and the read symbol's copies, and the deparser takes the read copy with
+``rd_sym_start``. A symbol is read with the settings it was written with.
+
+Beat 0 is taken (``start_allow``) when all of these hold:
+
+* ``CTRL.ENABLE`` is 1;
+* no mask access is waiting or in progress;
+* the input gate has been open for a cycle;
+* symbol ``n-1`` has been read from the banks (rule 4);
+* ``bank_room`` of every active lane;
+* if SEG_MASK or RU_SIZE differ from the previous symbol's, the previous symbol has
+  left the decoder port.
+
+Drain on a configuration change
+  One write step serves all lanes of a symbol, but a lane idle in the last symbol kept
+  the layout of an older one. A change of SEG_MASK alone (``0001``, then ``0010``, then
+  ``0001``) would then write lane 0 with a step that its unread data does not follow.
+  Every change of RU_SIZE or SEG_MASK therefore waits until the previous symbol has
+  left the port, with every bank pair empty, and the new symbol restarts the layout
+  with ``w = 1``.
+
+Update sequence
+  Mask and RU changes follow the sequence in "Interface", Configuration and symbol
+  boundaries. The block keeps its side of it: clearing ENABLE holds the next beat 0,
+  ``STATUS.INPUT_IDLE`` is 1 only with the selector idle and the input gate closing,
+  a mask access waits for the selector to be idle, and RU_CFG is one register written
+  whole, so a symbol never sees half of a change. Mask writes with ENABLE set reach a
+  symbol that starts between two of them, which the software sequence avoids.
+
+Sequencer
+---------
+
+The input side of ``tdmap_seq``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - state
+     - ``det_ready``
+     - input gate
+     - leaves
+   * - IDLE
+     - 0
+     - closed
+     - to WAKE on ``det_valid_seen`` with ENABLE, or a mask request
+   * - WAKE
+     - 0
+     - opening
+     - after 2 cycles, to MASK if a mask access waits, else READY
+   * - MASK
+     - 0
+     - open
+     - on ``mask_done``, to READY or IDLE
+   * - READY
+     - ``start_allow``
+     - open
+     - beat 0 taken: RUN; ``det_valid`` with ``det_first`` 0: beat dropped,
+       FIRST_LATE, stays; no ``det_valid_seen`` and nothing in the selector: IDLE
+   * - RUN
+     - ``bank_room``
+     - open
+     - beat 1023 taken: TAIL; ``det_first`` 1 at beat ``k`` > 0: FILL, FIRST_EARLY
+   * - FILL
+     - 0
+     - open
+     - beats ``k`` to 1023 filled with zero LLRs: TAIL
+   * - TAIL
+     - 0
+     - open
+     - ``sym_in_done`` after the selector's fill tones: READY
+
+The read side keeps a two-entry list of symbols in the banks. The older entry is read
+once every active lane has sent ``wr_done`` for it and the read before it has ended
+(``rd_done`` of every active lane); it is retired at ``out_sym_done``, which also
+counts ``STATUS[31:16]``.
+
+Errors are events and never stop the flow of symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+   * - ``det_first`` early, late
+     - "Interface", Framing; FIRST_EARLY or FIRST_LATE
+   * - ``det_first`` twice (beat 0, then again at beat 1)
+     - the second is early: beat 0 is completed with fill beats, then the beat starts
+       the next symbol; FIRST_EARLY
+   * - fewer or more data tones than N_SD
+     - fill or drop per segment ("Interface", Tone selection and weighting);
+       TONE_COUNT once per symbol
+   * - mask code 3
+     - tone dropped; MASK_CODE
+   * - RU_CFG write outside "Interface", RU sizes
+     - write dropped in the core; CFG_INVALID; the symbol keeps the old value
+
+The events leave as one-cycle pulses and reach ``ERROR`` through the event channel of
+the bridge.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the south edge. ``u_mux_core`` at the pin selects
+``scan_clk`` when ``test_mode`` is 1. The trunk runs north on M7 along the spine to the
+die centre, where the four regional gates sit together with their enable registers on
+the ungated branch. ``u_mux_cfg`` does the same for ``cfg_clk`` beside the register
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - region
+     - enable register set
+     - cleared
+   * - ``u_cg_input``
+     - input registers, selector, mask macro, weighting
+     - WAKE entered (``det_valid_seen`` or a mask request)
+     - IDLE entered: selector idle, nothing in the weighting stages, no mask request
+   * - ``u_cg_bank0``, ``u_cg_bank1``
+     - stream 0 or 1 bank controllers and banks
+     - beat 0 taken
+     - no symbol in the banks and every write queue empty
+   * - ``u_cg_output``
+     - deparser, output buffer
+     - one cycle before ``rd_sym_start``
+     - ``out_empty`` and no symbol waiting to be read
+
+Enables
+  Each enable register drives its gate directly, with no logic between, because the
+  gate sees the clock about 250 ps before the leaves. The sequencer computes each
+  enable one cycle ahead: the register is set at edge ``e``, the gate's latch passes
+  it in the low phase after ``e``, and the region's first edge is ``e+1``. The
+  sequencer sets it at the latest one cycle before the region needs that edge.
+
+Open and close
+  ``det_ready`` is 1 only in a cycle whose input enable was 1 in the cycle before, so
+  the edge that takes a beat always clocks the input region. ``det_valid`` is seen by
+  the ungated ``det_valid_seen`` register; if it rises in the cycle the input gate
+  closes, the next cycle reopens it and the beat waits with ``det_ready`` 0. The output
+  gate closes only after the registered ``out_empty`` has been 1, so ``dec_valid``
+  is 0 when it stops. A mask access opens the input gate like a symbol.
+
+Test
+  The gates' test enable is ``scan_en``. In mode ``shift`` every gate is open and both
+  trees run from ``scan_clk``. The enable registers reset to 1.
+
+Resets
+------
+
+Both resets assert asynchronously through their synchronizer's clear and release two
+edges after the pin rises. Control registers take the synchronizer output as a
+synchronous reset. Datapath registers, the banks and the mask are not reset.
+``det_ready`` and ``dec_valid`` are the output of the port register ANDed with the core
+synchronizer output, and ``cfg_ack`` with the ``cfg_clk`` one, so each is 0 from the
+assertion of its domain's reset. In ``test_mode`` the resets come from the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - this domain
+     - other domain
+   * - ``core_rst_n``
+     - symbols lost, sequencer to IDLE, ``CTRL`` and ``RU_CFG`` to reset, layout
+       restarts with ``w = 1``, gate enables to 1 and back to 0 once idle after release
+     - a request waiting in the bridge is taken after release; an access in flight
+       whose acknowledge was lost is carried out again (every core access can be
+       repeated); CORE_RESET is sent once after release
+   * - ``cfg_rst_n``
+     - ``ERROR``, ``IRQ_ENABLE``, request and acknowledge registers, ``cfg_irq`` 0
+     - the core side sees the request fall, cancels an access that has not started,
+       finishes one that has (at most 3 cycles) and drops its acknowledge; symbols
+       keep flowing
+   * - both
+     - each as above
+     - nothing crosses until both are released
+
+Minimum lengths, in rising edges of the domain's clock while the pin is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``core_rst_n``
+     - ``cfg_rst_n``
+   * - assertion too close to an edge to be taken by it
+     - 1
+     - 1
+   * - ungated control registers and gate enable registers take reset
+     - 1
+     - 1
+   * - gate latch passes the enable, first gated edge
+     - 1
+     -
+   * - gated control registers clear
+     - 1
+     -
+   * - request low reaches the core (2 synchronizer edges and 1 register edge,
+       2.1 ns), core cancels and drops its acknowledge (3 more edges, 2.1 ns)
+     -
+     - 1
+   * - acknowledge low through the ``cfg_clk`` synchronizer
+     -
+     - 2
+   * - needed
+     - 4
+     - 5
+   * - stated ("Interface", Resets)
+     - 8
+     - 8
+
+The ``cfg_rst_n`` cancel round trip must end before the register port leaves reset,
+or the first request after release could see the acknowledge of a cancelled one; it
+needs ``core_clk`` running. After release the synchronizer adds two edges, and an
+access may start in the next cycle.
+
+Register bridge
+---------------
+
+``tdmap_regs`` handles ``ID``, ``ERROR`` and ``IRQ_ENABLE`` in ``cfg_clk`` and hands
+every other address to ``tdmap_cfg_bridge``.
+
+Access channel
+  The ``cfg_clk`` side raises a request level with address, write flag and write data
+  already held in registers, and holds them until it sees the acknowledge. The core
+  side synchronizes the request with two flops, carries out the access (mask accesses
+  through the sequencer and selector), holds the read data in a register and then
+  raises the acknowledge. The ``cfg_clk`` side synchronizes it, raises ``cfg_ack`` with
+  the read data, lowers the request, and the core lowers the acknowledge once it sees
+  the request low. A new request starts only after the acknowledge is seen low. Data
+  crosses only while its request or acknowledge is stable, so it needs no synchronizer.
+
+Event channel
+  The core ORs error events into a pending register. When no transfer is in progress
+  it copies them into a held register and raises a request; the ``cfg_clk`` side ORs
+  them into ``ERROR`` and acknowledges; the four phases end as above. Events raised
+  meanwhile wait in the pending register, so none is lost. An event in flight during
+  ``cfg_rst_n`` is recorded in ``ERROR`` after release.
+
+Floorplan
+---------
+
+The core is a rectangle 1.4 times as wide as tall, sized from the standard-cell and
+macro area at 63% utilization. Data flows from west to east; stream 0 banks form the
+north row and stream 1 the south row, each row holding segments 0 and 1 west of the
+spine and 2 and 3 east of it.
+
+All cell areas below are *estimates*: flip-flops at 0.36 um2 (scan flop, x1) plus
+about 40% for the logic around them. The first synthesis sizing record replaces them
+with cell counts, and the widths follow by the same rule: area divided by height and
+65%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 14 14
+
+   * - area
+     - contents
+     - flops
+     - cells, um2
+     - size, um
+   * - west column
+     - ``det_`` port registers, handshake, selector, weighting, mask macro
+       (8.36 x 42.0)
+     - 2,100
+     - 1,650
+     - 22 x 229
+   * - pair channel (8)
+     - write queue (24 x 120), read register, address generator, controller
+     - 3,250 each
+     - 1,660 each
+     - 31 x 84
+   * - bank pair (8)
+     - two ``fakeram_256x128`` (16.72 x 84.0), MY west of the channel and R0 east of it
+     -
+     -
+     - 64.4 x 84 with the channel
+   * - centre band
+     - pairing buffers (8 x 20 x 60) beside their pairs' channels, crossbar, read and
+       write buses
+     - 12,000
+     - 6,120
+     - 264 x 61, split by the spine
+   * - spine
+     - trunk, gates and enable registers at the die centre, sequencer, bridge, register
+       port, ``cfg_`` and scan pins at its south end
+     - 600
+     - 450
+     - 20 x 229
+   * - east column
+     - output buffer (8 x 483), ``dec_`` pins
+     - 3,900
+     - 2,000
+     - 15 x 229
+   * - core
+     - about 45,000 flops; 22,823 um2 of macros
+     -
+     - 23,500
+     - 321 x 229
+
+The core follows from (23,500 + 22,823) / 0.63 = 73,500 um2 at 1.4:1. The rows are
+84 + 84 um tall, which leaves 61 um for the centre band. Across, 22 + 2 x 64.4 + 20 +
+2 x 64.4 + 15 = 315 um against 321 leaves 6 um for halos. A channel is then 64% full and
+the centre band 38%. The pairing buffers (1,200 flops a lane) do not fit a channel beside
+a 24-word queue at 65% without widening it to 42 um, so they sit in the centre band, and
+the write bus from each buffer to its pair is 120 bits. If the sizing record gives more
+than one sign-off level holds (about 110,000 cells), ``TONE_LANES`` goes to 2 and this
+table is derived again.
+
+Macros are never rotated by 90 degrees, because their M4 pins would leave the preferred
+direction: banks use R0 (pins west) and MY (pins east) only, and the mask macro is MY
+with its pins facing the selector. Macros block M1 to M4; buses cross them on M5 to M7
+and are repeated in the channels and the centre band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+   * - ``det_*``
+     - west
+     - M4, M6
+   * - ``dec_*``
+     - east
+     - M4, M6
+   * - ``core_clk`` (centre), ``cfg_*``, ``scan_*``, ``test_mode``, clocks and resets
+     - south
+     - M5, M7
+
+Power grid
+  Rails on M1 and M2, straps on M5, M6 and M7, macro grids on M5 over the banks, and
+  the chip grid on M8 and M9 in the block's database. The static drop limit of 3% per
+  rail is shared as 1% for M9 and M8 from the bumps, 1% for M7 to M5 and 1% for the
+  vias and rails down to the cells. Sign-off feeds each rail at the chip's bump sites
+  on M9, taken as a 50 um pitch for each supply: every bump footprint is given as the
+  M9 strap points under it, never as a feed at every strap. The analysis carries each
+  bank at about 5.7 mW (Liberty's clock energy plus the specification's 1.8 mW) and
+  the mask at the Liberty figure plus 0.5 mW. The strap pitch is set from the first
+  drop map of the first full sign-off run.
+
+Timing budgets
+--------------
+
+At the slow corner, with 5% derates on cells and nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 694
+   * - setup uncertainty
+     - 20
+   * - skew, worst pair of registers
+     - 60
+   * - derate on the unshared clock paths (2 x 5% of about 250 ps)
+     - 25
+   * - scan flop clock to output, derated
+     - 100
+   * - setup, derated
+     - 25
+   * - left for register-to-register logic and wire, derated
+     - 464, about 440 before derate
+
+Every unit is pipelined to that figure. Bank arbitration and the address step decide
+in one cycle from registered requests. Gate enables come straight from their registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - path
+     - outside
+     - inside
+   * - ``det_*`` inputs
+     - 280 ps
+     - input buffer and wire to the port register beside the west edge, in 414 ps less
+       uncertainty, skew to the detector's port registers and setup
+   * - ``det_ready``
+     - 280 ps
+     - registered, output buffer only
+   * - ``dec_*`` outputs
+     - 310 ps
+     - clock to output and output buffer in 384 ps less uncertainty and skew
+   * - ``dec_ready``
+     - 310 ps
+     - only the output buffer's read side
+   * - ``cfg_*``
+     - 2.0 ns of 5.0 ns
+     - 3.0 ns, both directions
+   * - scan ports
+     - 20% of the ``scan_clk`` period
+     - the rest
+   * - bank read
+     - 218 ps clock to output, typical view only, plus 10% (240 ps) and the 5% derate
+     - read register beside its bank: about 250 ps of 694 ps used, *estimate*
+   * - bank inputs
+     - 50 ps setup plus 10%
+     - arbitration and address step from registered requests in the rest
+
+The port paths are register to register across the boundary because the detector's
+and decoder's port registers have the same insertion delay as this block's.
+
+Clock trunk targets, judged at the slow corner and reported at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - plan
+   * - gate outputs from the pin
+     - 100 to 150 ps
+     - scan mux 40 ps, 115 um of M7 at 0.5 ps/um, gate 35 ps: about 130 ps
+   * - insertion, every leaf
+     - at most 380 ps
+     - regional trees of at most 240 um below the gates
+   * - skew
+     - at most 60 ps
+     - every ``core_clk`` flop and SRAM clock pin, ungated ones included
+   * - idle power
+     - at most 15% of full load
+     - all four gates closed between symbols; only the ungated branch toggles
+
+Verification
+------------
+
+``tdmap_bank`` asserts rule 1 on every write, and ``tdmap_deparse`` asserts the
+read-to-port bound on every tone while ``dec_ready`` is 1. "Design review" lists the
+testbench and flow runs that cover each reviewed case.
