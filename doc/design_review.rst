@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers outside the design,
+first as a whole (R1 to R12) and then for the changes of the specification (S1 to S4).
+Each row gives the failing case, its fix in the specification, and what covers it. A
+test or run that does not exist yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The input handshake and the mask macro sit behind the closed input gate after
+       idle: beat 0 is lost or the port deadlocks, a mask write is never acknowledged,
+       and closing the output gate with ``dec_ready`` low repeats the last beat.
+     - serious
+     - Handshake registers on the ungated branch, ``det_ready`` only with the gate open,
+       gate opened by ``det_valid_seen`` or a mask request, output gate closed after
+       the registered ``out_empty``.
+     - test=stalls, test=cfgchange (mask rewrite while idle); planned
+   * - R2
+     - Control registers behind gates closed at power-on never see their synchronous
+       reset, and a port can take a transfer in the first cycle of reset.
+     - serious
+     - Gate enables reset to 1, minimum reset lengths derived in edges, ``det_ready``,
+       ``dec_valid`` and ``cfg_ack`` forced low from assertion.
+     - test=resets, four-state power-on simulation; planned
+   * - R3
+     - 4x996 back to back with a 25-cycle ``dec_ready`` stall: symbol ``n+1``
+       overwrites words that symbol ``n`` has not read; a late ``det_valid`` gap lets
+       reads overtake writes.
+     - serious
+     - Hazard rules 1 to 4 with the stride scheme, proved for every RU size; write queue
+       of 24 words and ``bank_room`` to ``det_ready``.
+     - ``model/hazard_proof.py`` (passes); hazard assertion in ``tdmap_bank``,
+       test=stalls, bank pair model; planned
+   * - R4
+     - A 996-tone symbol followed by a 484-tone one is written over unread words and
+       read with the wrong settings; a mask write at beat 600 corrupts the symbol.
+     - serious
+     - Configuration carried with each symbol, drain on a change, mask accesses only
+       with the selector idle.
+     - test=cfgchange; planned
+   * - R5
+     - One active segment: a tone reaches the port 7 or 8 cycles after its read,
+       against 6.
+     - serious
+     - Whole words, a beat's words read on consecutive cycles, one beat every four
+       cycles with a spanning word read twice.
+     - latency assertion in ``tdmap_deparse``, test=rusizes; planned
+   * - R6
+     - The 106- and 242-tone RUs in one segment end in half a beat that the port cannot
+       mark.
+     - serious
+     - ``dec_half`` with ``dec_last``; beats per RU size in the interface.
+     - test=rusizes (RU106 and RU242 back to back); planned
+   * - R7
+     - A regional gate placed in its region is 190 um of trunk from the pin and its
+       output arrives at 171 to 201 ps.
+     - serious
+     - All four gates and their enable registers at the trunk's end, die centre.
+     - trunk report; planned
+   * - R8
+     - Pair channels of 11.6 um cannot hold a pairing buffer and write queue, and the
+       cell estimate left out the scan flops.
+     - serious
+     - Widths derived from contents; pairing buffers in the centre band beside their
+       pairs.
+     - first placement record, first synthesis sizing record; planned
+   * - R9
+     - The register-to-register budget left out clock to output, skew and clock
+       derates.
+     - minor
+     - Budget derived again: about 440 ps.
+     - first placement record (slow-corner timing); planned
+   * - R10
+     - SRAM power is counted twice in the IR analysis, and point feeds every 50 um drop
+       about 4.6%.
+     - minor
+     - Kept as a conservative figure; feeds over the bump footprints, straps sized from
+       the first drop map.
+     - first full sign-off run; planned
+   * - R11
+     - Three tone lanes cost nearly the area of four for the throughput of two.
+     - minor
+     - Throughput stated per lane count; ``TONE_LANES`` stays 4 unless synthesis
+       exceeds one level.
+     - first synthesis sizing record; planned
+   * - R12
+     - Padding words cost read slots: a 4x996 symbol leaves in 1,000 cycles, not 980.
+     - minor
+     - Stated; still under the 1,024 input cycles.
+     - test=workload (``bench_cycles_per_symbol``); planned
+   * - S1
+     - SEG_MASK changes ``0001``, ``0010``, ``0001`` with one RU size: lane 0 is written
+       with a stride that its unread data does not follow.
+     - serious
+     - Drain on every change of RU_SIZE or SEG_MASK, layout restarted with step 1.
+     - test=cfgchange; planned
+   * - S2
+     - Mask rewritten with ENABLE set: a symbol starting between two mask writes is
+       selected with part of each mask and ends with fill or dropped tones.
+     - minor
+     - Update sequence; ENABLE holds the next beat 0, INPUT_IDLE only with the
+       selector idle, RU_CFG written whole.
+     - test=cfgchange (update sequence); planned
+   * - S3
+     - ``cfg_rst_n`` during a bridge transfer: the acknowledge of the cancelled access
+       is still high at release, so the next access ends at once with stale data.
+     - serious
+     - Core cancels on the falling request; minimum length covers the round trip
+       (5 edges needed, 8 stated).
+     - test=resets (cfg reset in each cycle of a transfer), bridge model; planned
+   * - S4
+     - ``dec_ready`` falls with up to seven beats between the bank reads and the port;
+       a two-entry skid buffer cannot hold them.
+     - serious
+     - Eight-entry output buffer; the deparser issues reads only for beats that fit.
+     - test=decstall, latency assertion in ``tdmap_deparse``; planned
