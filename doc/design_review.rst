@@ -98,10 +98,12 @@ test or run that does not exist yet is marked planned.
      - Stated; still under the 1,024 input cycles.
      - test=workload (``bench_cycles_per_symbol``); planned
    * - S1
-     - SEG_MASK changes ``0001``, ``0010``, ``0001`` with one RU size: lane 0 is written
-       with a stride that its unread data does not follow.
+     - SEG_MASK 1111 then 0011 back to back: the last beats of the first symbol are
+       still in the crossbar when the second one's reads switch it to the 2-segment
+       pattern, and leave packed wrongly.
      - serious
-     - Drain on every change of RU_SIZE or SEG_MASK, layout restarted with step 1.
+     - Any change of RU_SIZE or SEG_MASK holds beat 0 until the previous symbol has
+       left the port; the layout restarts with step 1.
      - test=cfgchange; planned
    * - S2
      - Mask rewritten with ENABLE set: a symbol starting between two mask writes is

@@ -290,8 +290,10 @@ not multiplied by D (``--fault read``).
 
 Rule 1 holds a write back only for the 26- to 484-tone RUs with a late mask followed by
 an early one. Beat 0 never waits for rule 4 at back-to-back rate. The 2- and 4-segment
-modes never lower ``bank_room``. The 1-segment 996-tone RU can, for a few cycles, which
-costs only that mode's throughput.
+modes never lower ``bank_room``. The 1-segment 996-tone RU can (more than 16 words
+queued), which holds ``det_ready`` low for a while and costs only that mode's
+throughput. The 1-segment figures count a word once it is in the queue, including the
+cycles that rule 1 and a read in the same bank add.
 
 Read schedule
 -------------
@@ -313,9 +315,9 @@ read request (``rd_req``) is answered two cycles later by the read register
        the next beat cycle is empty (``dec_valid`` 0)
    * - 2
      - 2 tones
-     - one word every other cycle, one beat every other cycle; after a padding word a
-       carry register per lane holds the second tone of the next word for the following
-       beat, until the next padding word realigns the lane
+     - one word every other cycle, one beat every other cycle; a padding word's tone
+       waits for the next word, whose second tone a carry register per lane holds for
+       the following beat, until the next padding word realigns the lane
    * - 1
      - 4 tones
      - one beat every four cycles; the words that hold the beat's four tones are read
@@ -403,12 +405,15 @@ Beat 0 is taken (``start_allow``) when all of these hold:
   left the decoder port.
 
 Drain on a configuration change
-  One write step serves all lanes of a symbol, but a lane idle in the last symbol kept
-  the layout of an older one. A change of SEG_MASK alone (``0001``, then ``0010``, then
-  ``0001``) would then write lane 0 with a step that its unread data does not follow.
-  Every change of RU_SIZE or SEG_MASK therefore waits until the previous symbol has
-  left the port, with every bank pair empty, and the new symbol restarts the layout
-  with ``w = 1``.
+  The deparser and the output stage hold one packing pattern at a time. With 1111
+  followed by 0011 (RU 996) back to back, the new symbol's reads would start while the
+  last beats of the previous one are still in the crossbar stages, and those beats
+  would leave packed for two segments. Every change of RU_SIZE or SEG_MASK therefore
+  holds beat 0 until the previous symbol has left the decoder port. Every bank pair is
+  then empty, and the new symbol restarts the layout with ``w = 1``, which a change of
+  W needs anyway. Symbols with an unchanged configuration keep the step sequence: a
+  lane that sat out the previous symbol holds nothing unread by rule 4, so any step
+  suits it.
 
 Update sequence
   Mask and RU changes follow the sequence in "Interface", Configuration and symbol
