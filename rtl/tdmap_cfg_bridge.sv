@@ -236,11 +236,12 @@ module tdmap_cfg_bridge (
   end
 
   // core side, events
-  // events raised while the cfg side is in reset stay pending and reach ERROR after its release
-  assign event_launch = !event_req_q && !event_ack_seen && event_pending != '0;
+  // a cfg reset clears ERROR, so events pending or in flight while the core side sees it are
+  // dropped; the cfg side leaves reset only after the dropped request has reached it as 0
+  assign event_launch = !event_req_q && !event_ack_seen && event_pending != '0 && cfg_running;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !cfg_running) begin
       event_req_q <= 1'b0;
       event_pending <= '0;
     end else begin

@@ -105,7 +105,7 @@ module tdmap_seq
 
   logic             mul_busy;
   logic             mul_phase;
-  logic [2:0]       mul_bit;
+  logic [2:0]       mul_count;
   logic [4:0]       mul_distance;
   logic [8:0]       mul_step;
   logic [9:0]       mul_modulus;
@@ -289,7 +289,8 @@ module tdmap_seq
   end
 
   // stride, one modular multiplication a symbol
-  // each bit of D takes two cycles, a doubling then a conditional add, both reduced mod W-1
+  // each bit of D, from the top, takes two cycles, a doubling then a conditional add, both
+  // reduced mod W-1
   assign mul_double = mul_acc << 1;
   assign mul_sum = mul_acc + 10'(mul_step);
 
@@ -297,18 +298,18 @@ module tdmap_seq
     if (!rst_n) begin
       mul_busy <= 1'b0;
       mul_phase <= 1'b0;
-      mul_bit <= '0;
+      mul_count <= '0;
       chain_stride <= 9'd1;
     end else if (sym_start) begin
       mul_busy <= 1'b1;
       mul_phase <= 1'b0;
-      mul_bit <= 3'd4;
+      mul_count <= 3'd4;
     end else if (mul_busy && mul_phase) begin
       mul_phase <= 1'b0;
-      mul_bit <= mul_bit - 3'd1;
-      if (mul_bit == 3'd0) begin
+      mul_count <= mul_count - 3'd1;
+      if (mul_count == 3'd0) begin
         mul_busy <= 1'b0;
-        chain_stride <= mul_distance[0] ? 9'(mul_sum >= mul_modulus ? mul_sum - mul_modulus : mul_sum) : 9'(mul_acc);
+        chain_stride <= mul_distance[4] ? 9'(mul_sum >= mul_modulus ? mul_sum - mul_modulus : mul_sum) : 9'(mul_acc);
       end
     end else if (mul_busy) begin
       mul_phase <= 1'b1;
@@ -323,8 +324,11 @@ module tdmap_seq
       mul_modulus <= 10'(ru_words(next_cfg.ru_size)) - 10'd1;
     end else if (mul_busy && !mul_phase) begin
       mul_acc <= mul_double >= mul_modulus ? mul_double - mul_modulus : mul_double;
-    end else if (mul_busy && mul_distance[mul_bit]) begin
-      mul_acc <= mul_sum >= mul_modulus ? mul_sum - mul_modulus : mul_sum;
+    end else if (mul_busy) begin
+      mul_distance <= mul_distance << 1;
+      if (mul_distance[4]) begin
+        mul_acc <= mul_sum >= mul_modulus ? mul_sum - mul_modulus : mul_sum;
+      end
     end
   end
 
@@ -371,7 +375,9 @@ module tdmap_seq
   end
 
   // regional clock enables, one cycle ahead of the enable registers
-  assign input_busy = (det_valid_seen && start_allow) || sym_start || in_busy || mask_pending;
+  // the input gate also stays open until the selector reports idle, because it primes its mask
+  // word after reset and after every mask access on the gated clock
+  assign input_busy = (det_valid_seen && start_allow) || sym_start || in_busy || mask_pending || !sel_idle;
   assign bank_busy = sym_start || wr_busy || rd_pending || rd_busy;
   assign output_busy = rd_pending || rd_busy || out_count != 3'd0 || !out_empty;
 
