@@ -184,10 +184,12 @@ module tdmap_bank
   logic                    write_issue;
   logic [COUNT_BITS-1:0]   occupancy;
 
+  // A new word bypasses the ring only into an empty head, so that the write decision
+  // does not reach the ring's write enables.
   assign body_empty = (body_count == '0);
   assign head_free = !head_valid || write_issue;
   assign pop = head_free && !body_empty;
-  assign push = enqueue && !(head_free && body_empty);
+  assign push = enqueue && (head_valid || !body_empty);
   assign occupancy = body_count + COUNT_BITS'(head_valid);
 
   always_ff @(posedge clk) begin
@@ -199,7 +201,7 @@ module tdmap_bank
       bank_room <= 1'b0;
     end else begin
       if (head_free) begin
-        head_valid <= !body_empty || enqueue;
+        head_valid <= !body_empty || (enqueue && !head_valid);
       end
       if (push) begin
         body_write <= (body_write == POINTER_BITS'(BODY_DEPTH - 1)) ? '0 : body_write + 1'b1;
@@ -217,15 +219,17 @@ module tdmap_bank
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && (!body_empty || enqueue)) begin
-      head <= body_empty ? new_entry : body[body_read];
+    if (pop) begin
+      head <= body[body_read];
+    end else if (enqueue && !head_valid) begin
+      head <= new_entry;
     end
     if (push) begin
       body[body_write] <= new_entry;
     end
   end
 
-  // symbol order, write side
+  // symbol order
   logic       write_tag;
   logic       read_tag;
   logic [8:0] write_count;
@@ -233,18 +237,48 @@ module tdmap_bank
   logic       rd_active;
   logic       hazard_clear;
   logic       bank_busy;
+  logic       write_closes;
+  logic       read_closes;
+  logic       ahead_same;
+  logic       ahead_read;
+  logic       ahead_write;
+  logic       ahead_next;
 
-  // A write of the symbol after the one being read waits until that read has passed
-  // its position, because both symbols use the same physical word at that position.
-  assign hazard_clear = (write_tag == read_tag) || (rd_active && read_count > {1'b0, write_count});
   assign bank_busy = read_issue && (rd_bank == head.bank);
   assign write_issue = head_valid && !bank_busy && hazard_clear;
+  assign read_issue = rd_req && rd_active;
+  assign write_closes = write_issue && head.last;
+  assign read_closes = read_issue && rd_last;
+
+  // A write of the symbol after the one being read waits until that read has passed
+  // its position, because both symbols use the same physical word there. The flag is
+  // registered, so the three compares below cover each way the counts can step.
+  assign ahead_same = read_count > {1'b0, write_count};
+  assign ahead_read = read_count >= {1'b0, write_count};
+  assign ahead_write = read_count > {1'b0, write_count} + 10'd1;
+
+  always_comb begin
+    if (write_closes) begin
+      ahead_next = read_issue || (read_count != '0);
+    end else if (read_issue && !write_issue) begin
+      ahead_next = ahead_read;
+    end else if (write_issue && !read_issue) begin
+      ahead_next = ahead_write;
+    end else begin
+      ahead_next = ahead_same;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_tag <= 1'b0;
       write_count <= '0;
       wr_done <= 1'b0;
+      read_tag <= 1'b0;
+      read_count <= '0;
+      rd_active <= 1'b0;
+      rd_done <= 1'b0;
+      hazard_clear <= 1'b1;
     end else begin
       if (write_issue) begin
         if (head.last) begin
@@ -254,20 +288,8 @@ module tdmap_bank
           write_count <= write_count + 9'd1;
         end
       end
-      wr_done <= write_issue && head.last;
-    end
-  end
+      wr_done <= write_closes;
 
-  // symbol order, read side
-  assign read_issue = rd_req && rd_active;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_tag <= 1'b0;
-      read_count <= '0;
-      rd_active <= 1'b0;
-      rd_done <= 1'b0;
-    end else begin
       if (rd_start) begin
         rd_active <= 1'b1;
         read_count <= '0;
@@ -278,7 +300,13 @@ module tdmap_bank
           read_tag <= !read_tag;
         end
       end
-      rd_done <= read_issue && rd_last;
+      rd_done <= read_closes;
+
+      if (rd_start) begin
+        hazard_clear <= (write_tag ^ write_closes) == read_tag;
+      end else begin
+        hazard_clear <= ((write_tag ^ write_closes) == (read_tag ^ read_closes)) || (rd_active && !read_closes && ahead_next);
+      end
     end
   end
 

@@ -73,6 +73,8 @@ module bank_tb
   int words_checked;
   int source_symbol;
   int peak_symbol;
+  int symbol_stalls;
+  int worst_stalls;
 
   // symbol program
   symbol_t program_list [MAX_SYMBOLS];
@@ -206,6 +208,7 @@ module bank_tb
       end
       tone = 0;
       bin = 1;
+      symbol_stalls = 0;
       while (bin < BINS) begin
         if (program_list[n].input_gap > 0 && bin == 950) begin
           launch_valid <= 1'b0;
@@ -222,10 +225,14 @@ module bank_tb
         end else begin
           launch_valid <= 1'b0;
           room_stalls++;
+          symbol_stalls++;
         end
         @(posedge clk);
       end
       launch_valid <= 1'b0;
+      if (symbol_stalls > worst_stalls) begin
+        worst_stalls = symbol_stalls;
+      end
       if (tone != int'(ru_data_tones(program_list[n].ru))) begin
         $fatal(1, "bench: symbol %0d has %0d data bins", n, tone);
       end
@@ -446,6 +453,7 @@ module bank_tb
     words_checked = 0;
     source_symbol = 0;
     peak_symbol = 0;
+    worst_stalls = 0;
 
     repeat (4) @(posedge clk);
     reset_request <= 1'b0;
@@ -459,6 +467,7 @@ module bank_tb
     repeat (4) @(posedge clk);
     $display("bench: %0d words checked, peak queue occupancy %0d of %0d, %0d cycles without room",
              words_checked, peak, QUEUE_DEPTH, room_stalls);
+    $display("bench: at most %0d cycles without room in one symbol", worst_stalls);
     $display("bench: peak while writing symbol %0d (RU code %0d, write stride %0d, previous stride %0d)",
              peak_symbol, program_list[peak_symbol].ru, program_list[peak_symbol].stride,
              peak_symbol > 0 ? program_list[peak_symbol - 1].stride : 0);
