@@ -37,7 +37,7 @@ test or run that does not exist yet is marked planned.
        reads overtake writes.
      - serious
      - Hazard rules 1 to 4 with the stride scheme, proved for every RU size; write queue
-       of 24 words and ``bank_room`` to ``det_ready``.
+       of 26 words and ``bank_room`` to ``det_ready``.
      - ``model/hazard_proof.py`` (passes); hazard assertion in ``tdmap_bank``,
        test=stalls, bank pair model; planned
    * - R4
@@ -51,8 +51,8 @@ test or run that does not exist yet is marked planned.
      - One active segment: a tone reaches the port 7 or 8 cycles after its read,
        against 6.
      - serious
-     - Whole words, a beat's words read on consecutive cycles, one beat every four
-       cycles with a spanning word read twice.
+     - Whole words to the crossbar; an open beat completed by a read at most two cycles
+       after its first, spare tones held for the next beat.
      - latency assertion in ``tdmap_deparse``, test=rusizes; planned
    * - R6
      - The 106- and 242-tone RUs in one segment end in half a beat that the port cannot
@@ -120,8 +120,10 @@ test or run that does not exist yet is marked planned.
        (5 edges needed, 8 stated).
      - test=resets (cfg reset in each cycle of a transfer), bridge model; planned
    * - S4
-     - ``dec_ready`` falls with up to seven beats between the bank reads and the port;
-       a two-entry skid buffer cannot hold them.
+     - ``dec_ready`` falls with beats booked between the bank reads and the port; a
+       two-entry skid buffer cannot hold them, and a stall cannot reach the banks in one
+       cycle.
      - serious
-     - Eight-entry output buffer; the deparser issues reads only for beats that fit.
+     - Seven beat slots at the port; the deparser grants a read only for beats that
+       fit.
      - test=decstall, latency assertion in ``tdmap_deparse``; planned

@@ -53,8 +53,8 @@ the same words.
      - read schedule of the active lanes, realignment after padding words, crossbar to
        96-LLR beats, reservation of output space, latency assertion
    * - output
-     - eight-entry beat buffer whose head drives ``dec_*`` from registers; registered
-       ``out_empty``
+     - seven beat slots (the port register and a six-entry queue) driving ``dec_*``
+       from registers; registered ``out_empty``
    * - sequencer
      - symbol states, symbol start, per-symbol configuration, stride update, read start,
        regional clock enables, error events
@@ -222,11 +222,12 @@ Progress
   queue then fills and ``det_ready`` falls.
 
 Write queue
-  Each controller has an in-order write queue of 24 words. A word enters it when its
+  Each controller has an in-order write queue of 26 words. A word enters it when its
   second tone (or its padding tone) arrives and leaves when rule 1 and the bank allow;
   a read has the bank first. The address generator steps when a write issues, so
-  entries hold data only. ``bank_room[l]`` is 0 when fewer than 8 entries are free,
-  which covers the beats between the input port and the queue.
+  entries hold data only. ``bank_room[l]`` is 1 while at most 16 words are queued: the
+  other 10 entries take the eight tones that can follow a falling ``bank_room``, the
+  tone at the port and the one in the input register.
 
 ``model/hazard_proof.py`` checks, for every RU size and every step of its cycle, that
 both maps are permutations, that write and read of each word meet, and that (bank, row)
@@ -254,12 +255,12 @@ not multiplied by D (``--fault read``).
      - 1
    * - 52
      - 1
-     - 3
+     - 2
      -
      - 1
    * - 106
      - 1
-     - 6
+     - 5
      -
      - 1
    * - 242
@@ -269,12 +270,12 @@ not multiplied by D (``--fault read``).
      - 1
    * - 484
      - 1
-     - 14
+     - 17
      -
      - 1
    * - 996
      - 1
-     - 23
+     - 19
      - 18
      - 1
    * - 996
@@ -288,57 +289,46 @@ not multiplied by D (``--fault read``).
      - 11
      - 1
 
-Rule 1 holds a write back only for the 26- to 484-tone RUs with a late mask followed by
-an early one. Beat 0 never waits for rule 4 at back-to-back rate. The 2- and 4-segment
-modes never lower ``bank_room``. The 1-segment 996-tone RU can (more than 16 words
-queued), which holds ``det_ready`` low for a while and costs only that mode's
-throughput. The 1-segment figures count a word once it is in the queue, including the
-cycles that rule 1 and a read in the same bank add.
+Rule 1 holds a write back only for the 26-tone RU with a late mask followed by an
+early one. Beat 0 never waits for rule 4 at back-to-back rate. The 2- and 4-segment
+modes never lower ``bank_room``. The 484- and 996-tone RUs in one segment can (more than
+16 words queued), which holds ``det_ready`` low for a few cycles and costs only that
+mode's throughput.
 
 Read schedule
 -------------
 
-The deparser reads each active lane in codeword order, all active lanes in step. A
-read request (``rd_req``) is answered two cycles later by the read register
-(``rd_valid``). The tones of a word are used whole by one or two beats.
+The deparser reads each active lane in codeword order, all active lanes in step, one
+word per lane and cycle at most. A read request (``rd_req``) is answered two cycles later
+by the read register (``rd_valid``). Every word is read once. A beat is *open* once some
+of its tones have been read and more are needed; per lane a beat takes 1 tone in
+4-segment mode, 2 in 2-segment mode and 4 in 1-segment mode. One rule serves every mode:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 58
+* while no beat is open, a word is read every other cycle;
+* an open beat is completed by reads on the following cycles, the last of them at most
+  two cycles after the read that opened it;
+* tones of a word beyond the beat it completes are held for the next beat (at most three
+  per lane).
 
-   * - segments
-     - per lane and beat
-     - schedule
-   * - 4
-     - 1 tone
-     - one word every other cycle, one beat a cycle; a padding word serves one beat and
-       the next beat cycle is empty (``dec_valid`` 0)
-   * - 2
-     - 2 tones
-     - one word every other cycle, one beat every other cycle; a padding word's tone
-       waits for the next word, whose second tone a carry register per lane holds for
-       the following beat, until the next padding word realigns the lane
-   * - 1
-     - 4 tones
-     - one beat every four cycles; the words that hold the beat's four tones are read
-       on consecutive cycles from the beat's first cycle (two, or three when the beat
-       starts or ends inside a word or holds a padding word); a word that spans two
-       beats is read for each, and only its second read counts as done for rule 1
+In 4-segment mode no beat stays open, so a word is read every other cycle and serves
+two beats; a padding word serves one, and the next beat cycle is empty (``dec_valid``
+0). In 2-segment mode a word fills a beat until a padding word leaves the lane one tone
+behind; each beat then takes the held tone and the first tone of the next word, until
+the next padding word realigns the lane. In 1-segment mode a beat needs two words, or
+three when it starts or ends inside a word or holds a padding word.
 
-A 4x996 symbol leaves in 1,000 cycles (980 beats and 20 empty cycles), a 2x996 symbol
-in 1,000 cycles and a 996-tone symbol in one segment in 980 cycles. The smaller RUs in
-one segment take four cycles a beat.
-
-A bank pair thus sees at most one read every other cycle in 2- and 4-segment modes, and
-at most three reads in four cycles in 1-segment mode. Reading a word every cycle in
-1-segment mode leaves each write only the other bank for the whole read, and the
-model's worst queue then reaches 81 words (``--dense-one-segment``).
+A 4x996 symbol and a 2x996 symbol each take 999 read cycles (980 and 490 beats), and a
+996-tone symbol in one segment about 740. A bank pair thus sees at most one read every
+other cycle in 2- and 4-segment modes, and runs of consecutive reads only while a
+1-segment beat is open. Reading a word every cycle in 1-segment mode would leave each
+write only the other bank for the whole read, and the model's worst queue then reaches
+81 words (``--dense-one-segment``).
 
 Crossbar
 --------
 
 Stage 1 takes the read registers of the active lanes and forms each lane's tones for
-the beat (word halves, carry register, re-read word). Stage 2 places them by the
+the beat from word halves and held tones. Stage 2 places them by the
 mode's fixed pattern. Block ``n`` (LLRs ``6n`` to ``6n+5``) of a beat comes from stream
 ``n mod 2``; with ``m = floor(n / 2)``:
 
@@ -370,27 +360,29 @@ Read-to-port latency
   Counted from the clock edge at which the SRAM takes the read address (the edge
   that ends the ``rd_req`` cycle) to the first cycle in which the tone is on
   ``dec_data`` with ``dec_valid`` 1: 4 cycles through the read register, stage 1,
-  stage 2 and the output buffer's head. A tone can wait for the rest of its beat: one
-  cycle for the second tone of a word in 4-segment mode, two cycles for the first word
-  of a 1-segment beat or a carried tone in 2-segment mode. The bound is 6 cycles in
+  stage 2 and the port register. A tone can wait for the rest of its beat, at most two
+  cycles because an open beat is completed within two cycles of its first read. The
+  bound is 6 cycles in
   every mode while ``dec_ready`` is 1, and ``tdmap_deparse`` asserts it on every tone
   (in cycles from ``rd_valid``: at most 5).
 
 Back-pressure
-  The output buffer holds 8 beats. The deparser counts the beats it has started and
-  the decoder has not taken, and issues a read only when the beats that it starts still
-  fit in 8.
-  The loop from a beat taken at the port to the next read it allows is 7 cycles, so 8
-  entries keep the 4-segment rate, and a fall of ``dec_ready`` in any cycle of the
-  schedule never finds a beat with nowhere to go. ``dec_ready`` drives only the
-  buffer's read side.
+  The output stage has seven beat slots: the port register and a six-entry queue. The
+  deparser counts the beats it has booked and the decoder has not taken, and grants a
+  read only when the beats that it opens still fit in seven. A fall of ``dec_ready`` in
+  any cycle of the schedule therefore never finds a beat with nowhere to go, and no
+  stall has to reach a bank within a cycle. ``dec_ready`` drives only the output
+  stage's read side. Whether seven slots keep the 4-segment rate is measured by the
+  workload run.
 
 Symbols and configuration
 -------------------------
 
-``sym_cfg_t`` holds SEG_MASK, RU_SIZE and the write step. The sequencer builds it for
-the next symbol and every unit takes it with beat 0 ("Interface", Configuration and
-symbol boundaries). It travels with the symbol: the bank controllers keep the write
+``sym_cfg_t`` holds SEG_MASK, RU_SIZE and a step: the write step in ``wr_cfg`` and the
+read step in ``rd_cfg``. The sequencer builds it for the next symbol and every unit
+takes it with beat 0 ("Interface", Configuration and symbol boundaries). The read step,
+found by a shift-and-add multiplication modulo W-1 while the symbol is written, is also
+the next symbol's write step. It travels with the symbol: the bank controllers keep the write
 symbol's and the read symbol's copies, and the deparser takes the read copy with
 ``rd_sym_start``. A symbol is read with the settings it was written with.
 
@@ -663,45 +655,45 @@ with cell counts, and the widths follow by the same rule: area divided by height
        (8.36 x 42.0)
      - 2,100
      - 1,650
-     - 22 x 229
+     - 22 x 230
    * - pair channel (8)
-     - write queue (24 x 120), read register, address generator, controller
-     - 3,250 each
-     - 1,660 each
-     - 31 x 84
+     - write queue (26 x 120), read register, address generator, controller
+     - 3,400 each
+     - 1,730 each
+     - 32 x 84
    * - bank pair (8)
      - two ``fakeram_256x128`` (16.72 x 84.0), MY west of the channel and R0 east of it
      -
      -
-     - 64.4 x 84 with the channel
+     - 65.4 x 84 with the channel
    * - centre band
      - pairing buffers (8 x 20 x 60) beside their pairs' channels, crossbar, read and
        write buses
      - 12,000
      - 6,120
-     - 264 x 61, split by the spine
+     - 268 x 62, split by the spine
    * - spine
      - trunk, gates and enable registers at the die centre, sequencer, bridge, register
        port, ``cfg_`` and scan pins at its south end
      - 600
      - 450
-     - 20 x 229
+     - 20 x 230
    * - east column
-     - output buffer (8 x 483), ``dec_`` pins
-     - 3,900
-     - 2,000
-     - 15 x 229
+     - output stage (7 x 483), ``dec_`` pins
+     - 3,400
+     - 1,750
+     - 12 x 230
    * - core
      - about 45,000 flops; 22,823 um2 of macros
      -
-     - 23,500
-     - 321 x 229
+     - 23,800
+     - 322 x 230
 
-The core follows from (23,500 + 22,823) / 0.63 = 73,500 um2 at 1.4:1. The rows are
-84 + 84 um tall, which leaves 61 um for the centre band. Across, 22 + 2 x 64.4 + 20 +
-2 x 64.4 + 15 = 315 um against 321 leaves 6 um for halos. A channel is then 64% full and
-the centre band 38%. The pairing buffers (1,200 flops a lane) do not fit a channel beside
-a 24-word queue at 65% without widening it to 42 um, so they sit in the centre band, and
+The core follows from (23,800 + 22,823) / 0.63 = 74,000 um2 at 1.4:1. The rows are
+84 + 84 um tall, which leaves 62 um for the centre band. Across, 22 + 2 x 65.4 + 20 +
+2 x 65.4 + 12 = 316 um against 322 leaves 6 um for halos. A channel is then 64% full and
+the centre band 37%. The pairing buffers (1,200 flops a lane) do not fit a channel beside
+a 26-word queue at 65% without widening it to 43 um, so they sit in the centre band, and
 the write bus from each buffer to its pair is 120 bits. If the sizing record gives more
 than one sign-off level holds (about 110,000 cells), ``TONE_LANES`` goes to 2 and this
 table is derived again.

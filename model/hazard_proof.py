@@ -154,28 +154,42 @@ def tone_bins(placement, n_sd, symbol, rng):
 
 def read_schedule(segments, distance, columns, word_columns, n_sd, dense):
     # (cycle offset, logical word, last read of that word)
-    word_of_tone = []
-    for a in range(distance):
-        for b in range(columns):
-            word_of_tone.append(a * word_columns + b // 2)
-    reads = []
+    words = distance * word_columns
+    padded = columns % 2 == 1
     if segments == 1 and dense:
         # alternative: a word a cycle, a beat every two cycles
-        for j in range(distance * word_columns):
-            reads.append([j, j, True])
-    elif segments == 1:
-        # a beat's words on consecutive cycles, one beat every four cycles
-        for beat in range((n_sd + 3) // 4):
-            words = sorted(set(word_of_tone[4 * beat:4 * beat + 4]))
-            for k, j in enumerate(words):
-                reads.append([4 * beat + k, j, True])
-        for k in range(len(reads) - 1):
-            if reads[k + 1][1] == reads[k][1]:
-                reads[k][2] = False
-    else:
-        # one word every other cycle, a padding word leaves one beat empty
-        for j in range(distance * word_columns):
-            reads.append([2 * j, j, True])
+        return [[j, j, True] for j in range(words)]
+
+    # the deparser's issue rule: a word every other cycle while no beat is open,
+    # and an open beat completed by a read at most two cycles after its first one
+    tones_per_beat = {1: 4, 2: 2, 4: 1}[segments]
+    reads = []
+    tones_issued = 0
+    open_age = 0
+    issued = False
+    cycle = 0
+    j = 0
+    while j < words:
+        single = padded and j % word_columns == word_columns - 1
+        next_tones = 1 if single else 2
+        open_tones = tones_issued % tones_per_beat
+        open_room = n_sd - (tones_issued - open_tones)
+        open_size = min(open_room, tones_per_beat)
+        missing = open_size - open_tones
+        needed_words = (missing + int(single) + 1) >> 1
+        must_read = open_tones != 0 and (open_age != 0 or needed_words > 1)
+        opens_beat = open_tones == 0 or open_tones + next_tones > open_size
+        grant = must_read or (open_tones == 0 and not issued)
+        if grant:
+            reads.append([cycle, j, True])
+            j += 1
+            tones_issued += next_tones
+        if grant and opens_beat:
+            open_age = 0
+        elif open_age != 3:
+            open_age += 1
+        issued = grant
+        cycle += 1
     return reads
 
 
