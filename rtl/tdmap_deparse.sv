@@ -32,15 +32,11 @@ module tdmap_deparse
   logic       start_pending;
   sym_cfg_t   pending_cfg;
   logic       start_now;
-  sym_cfg_t   start_cfg;
 
   logic [3:0] seg_mask;
   logic [2:0] tones_per_beat;
-  logic [9:0] sym_tones;
-  logic [8:0] sym_words;
   logic [4:0] row_words;
   logic       odd_columns;
-  logic [9:0] sym_beats;
   logic [2:0] last_beat_tones;
   logic       half_symbol;
 
@@ -48,12 +44,13 @@ module tdmap_deparse
   logic [9:0] start_tones;
   logic [9:0] start_beats;
 
-  assign start_now = !busy && (rd_sym_start || start_pending);
-  assign start_cfg = start_pending ? pending_cfg : rd_cfg;
+  // The configuration is parked for a cycle even when the crossbar is idle, which keeps the
+  // table lookups off the start decision.
+  assign start_now = !busy && start_pending;
 
   always_comb begin
-    start_tones = ru_data_tones(start_cfg.ru_size);
-    case (start_cfg.seg_mask)
+    start_tones = ru_data_tones(pending_cfg.ru_size);
+    case (pending_cfg.seg_mask)
       4'b1111: start_tones_per_beat = 3'd1;
       4'b0011, 4'b1100: start_tones_per_beat = 3'd2;
       default: start_tones_per_beat = 3'd4;
@@ -68,15 +65,15 @@ module tdmap_deparse
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
-    end else if (start_now) begin
-      start_pending <= start_pending && rd_sym_start;
     end else if (rd_sym_start) begin
       start_pending <= 1'b1;
+    end else if (start_now) begin
+      start_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_sym_start && (busy || start_pending)) begin
+    if (rd_sym_start) begin
       pending_cfg <= rd_cfg;
     end
   end
@@ -85,21 +82,15 @@ module tdmap_deparse
     if (!rst_n) begin
       seg_mask <= 4'd0;
       tones_per_beat <= 3'd1;
-      sym_tones <= 10'd0;
-      sym_words <= 9'd0;
       row_words <= 5'd0;
       odd_columns <= 1'b0;
-      sym_beats <= 10'd0;
       last_beat_tones <= 3'd1;
       half_symbol <= 1'b0;
     end else if (start_now) begin
-      seg_mask <= start_cfg.seg_mask;
+      seg_mask <= pending_cfg.seg_mask;
       tones_per_beat <= start_tones_per_beat;
-      sym_tones <= start_tones;
-      sym_words <= ru_words(start_cfg.ru_size);
-      row_words <= ru_word_columns(start_cfg.ru_size);
-      odd_columns <= ru_columns(start_cfg.ru_size)[0];
-      sym_beats <= start_beats;
+      row_words <= ru_word_columns(pending_cfg.ru_size);
+      odd_columns <= ru_columns(pending_cfg.ru_size)[0];
       last_beat_tones <= (start_tones_per_beat == 3'd4 && start_tones[1]) ? 3'd2 : start_tones_per_beat;
       half_symbol <= start_tones_per_beat == 3'd4 && start_tones[1];
     end
@@ -107,62 +98,80 @@ module tdmap_deparse
 
   // read issue
   logic [8:0] words_left;
+  logic       words_remain;
   logic [4:0] column;
-  logic [9:0] tones_issued;
+  logic       column_last;
+  logic [1:0] open_tones;
   logic [1:0] open_age;
   logic [3:0] booked;
   logic       issued;
 
   logic       next_single;
   logic [1:0] next_tones;
-  logic [1:0] open_tones;
-  logic [9:0] open_start;
-  logic [9:0] open_room;
-  logic [2:0] open_size;
+  logic [1:0] open_mask;
   logic [2:0] missing;
   logic [2:0] needed_words;
   logic       must_read;
   logic       opens_beat;
   logic [1:0] new_beats;
   logic [4:0] booked_after;
+  logic [4:0] next_booked;
+  logic [2:0] room;
+  logic       credit;
   logic       grant;
+  logic [4:0] next_column;
 
-  assign next_single = odd_columns && (column == row_words - 5'd1);
+  // The symbol's short last beat is left out of the open beat's size. A read never passes the
+  // symbol's last tone, so the beats booked stay exact and a must read at most comes early.
+  assign next_single = odd_columns && column_last;
   assign next_tones = next_single ? 2'd1 : 2'd2;
-  assign open_tones = tones_issued[1:0] & (tones_per_beat[1:0] - 2'd1);
-  assign open_start = tones_issued - {8'd0, open_tones};
-  assign open_room = sym_tones - open_start;
-  assign open_size = (open_room < {7'd0, tones_per_beat}) ? open_room[2:0] : tones_per_beat;
-  assign missing = open_size - {1'b0, open_tones};
+  assign open_mask = tones_per_beat[1:0] - 2'd1;
+  assign missing = tones_per_beat - {1'b0, open_tones};
   assign needed_words = (missing + {2'd0, next_single} + 3'd1) >> 1;
 
   // A beat whose first tone is already read must be completed by a read issued at most
   // two cycles after that first read, else its oldest word misses the port latency.
   assign must_read = (open_tones != 2'd0) && (open_age != 2'd0 || needed_words > 3'd1);
 
-  assign opens_beat = (open_tones == 2'd0) || ({1'b0, open_tones} + {1'b0, next_tones} > open_size);
+  assign opens_beat = (open_tones == 2'd0) || ({1'b0, open_tones} + {1'b0, next_tones} > tones_per_beat);
   assign new_beats = (tones_per_beat == 3'd1) ? next_tones : {1'b0, opens_beat};
   assign booked_after = {1'b0, booked} - {4'd0, beat_taken} + {3'd0, new_beats};
 
-  assign grant = busy && (words_left != 9'd0) && (booked_after <= 5'(BEAT_SLOTS))
-                 && (must_read || (open_tones == 2'd0 && !issued));
+  // room[k] is set while k more beats fit without the beat taken in this cycle
+  always_comb begin
+    case (new_beats)
+      2'd0: credit = 1'b1;
+      2'd1: credit = room[1] || (beat_taken && room[0]);
+      default: credit = room[2] || (beat_taken && room[1]);
+    endcase
+  end
+
+  assign grant = busy && words_remain && credit && (must_read || (open_tones == 2'd0 && !issued));
+
+  assign next_column = column_last ? 5'd0 : column + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_left <= 9'd0;
+      words_remain <= 1'b0;
       column <= 5'd0;
-      tones_issued <= 10'd0;
+      column_last <= 1'b0;
+      open_tones <= 2'd0;
       open_age <= 2'd0;
     end else if (start_now) begin
-      words_left <= ru_words(start_cfg.ru_size);
+      words_left <= ru_words(pending_cfg.ru_size);
+      words_remain <= 1'b1;
       column <= 5'd0;
-      tones_issued <= 10'd0;
+      column_last <= 1'b0;
+      open_tones <= 2'd0;
       open_age <= 2'd0;
     end else begin
       if (grant) begin
         words_left <= words_left - 9'd1;
-        column <= next_single || column == row_words - 5'd1 ? 5'd0 : column + 5'd1;
-        tones_issued <= tones_issued + {8'd0, next_tones};
+        words_remain <= words_left != 9'd1;
+        column <= next_column;
+        column_last <= next_column == row_words - 5'd1;
+        open_tones <= (open_tones + next_tones) & open_mask;
       end
       if (grant && opens_beat) begin
         open_age <= 2'd0;
@@ -172,13 +181,20 @@ module tdmap_deparse
     end
   end
 
+  logic [4:0] booked_kept;
+
+  assign booked_kept = {1'b0, booked} - {4'd0, beat_taken};
+  assign next_booked = grant ? booked_after : booked_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       booked <= 4'd0;
-    end else if (grant) begin
-      booked <= booked_after[3:0];
+      room <= 3'b111;
     end else begin
-      booked <= booked - {3'd0, beat_taken};
+      booked <= next_booked[3:0];
+      for (int k = 0; k < 3; k++) begin
+        room[k] <= grant ? booked_after + 5'(k) <= 5'(BEAT_SLOTS) : booked_kept + 5'(k) <= 5'(BEAT_SLOTS);
+      end
     end
   end
 
@@ -219,36 +235,65 @@ module tdmap_deparse
 
   // realignment control, shared by every lane
   logic [1:0] held;
-  logic [9:0] beats_done;
+  logic       at_first;
+  logic [9:0] beats_left;
+  logic       two_left;
+  logic       beat_is_last;
   logic [1:0] arrive_tones;
   logic [2:0] available;
   logic [2:0] beat_tones;
   logic       emit;
-  logic       emit_last;
   logic       leftover;
 
   assign arrive_tones = !arrive_valid ? 2'd0 : (arrive_single ? 2'd1 : 2'd2);
   assign available = {1'b0, held} + {1'b0, arrive_tones};
-  assign emit_last = beats_done == sym_beats - 10'd1;
-  assign beat_tones = emit_last ? last_beat_tones : tones_per_beat;
-  assign emit = busy && (available >= beat_tones);
-  assign leftover = emit && (available > beat_tones);
+  assign beat_tones = beat_is_last ? last_beat_tones : tones_per_beat;
+
+  // The buffer selects fan out to every lane, so they are decided a cycle ahead from the
+  // word in flight and come straight from registers.
+  logic [1:0] next_held;
+  logic       next_busy;
+  logic       next_last;
+  logic [1:0] next_arrive;
+  logic [2:0] next_available;
+  logic [2:0] next_beat_tones;
+  logic       next_emit;
+  logic       next_leftover;
+
+  assign next_held = start_now ? 2'd0 : (emit ? {1'b0, leftover} : available[1:0]);
+  assign next_busy = start_now || (busy && !(emit && beat_is_last));
+  assign next_last = !start_now && (emit ? two_left : beat_is_last);
+  assign next_arrive = !flight_valid ? 2'd0 : (flight_single ? 2'd1 : 2'd2);
+  assign next_available = {1'b0, next_held} + {1'b0, next_arrive};
+  assign next_beat_tones = next_last ? last_beat_tones : tones_per_beat;
+  assign next_emit = next_busy && next_available >= next_beat_tones;
+  assign next_leftover = next_emit && next_available > next_beat_tones;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       held <= 2'd0;
-      beats_done <= 10'd0;
-    end else if (start_now) begin
-      busy <= 1'b1;
-      held <= 2'd0;
-      beats_done <= 10'd0;
-    end else if (emit) begin
-      busy <= !emit_last;
-      held <= {1'b0, leftover};
-      beats_done <= beats_done + 10'd1;
+      at_first <= 1'b0;
+      beats_left <= 10'd0;
+      two_left <= 1'b0;
+      beat_is_last <= 1'b0;
+      emit <= 1'b0;
+      leftover <= 1'b0;
     end else begin
-      held <= available[1:0];
+      busy <= next_busy;
+      held <= next_held;
+      beat_is_last <= next_last;
+      emit <= next_emit;
+      leftover <= next_leftover;
+      if (start_now) begin
+        at_first <= 1'b1;
+        beats_left <= start_beats;
+        two_left <= start_beats == 10'd2;
+      end else if (emit) begin
+        at_first <= 1'b0;
+        beats_left <= beats_left - 10'd1;
+        two_left <= beats_left == 10'd3;
+      end
     end
   end
 
@@ -259,15 +304,23 @@ module tdmap_deparse
   logic [HOLD_SLOTS-1:0] load_low;
   logic [HOLD_SLOTS-1:0] load_high;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      take_held[j] = j < held && j < beat_tones;
-      take_low[j] = j == held && arrive_tones != 2'd0 && j < beat_tones;
-      take_high[j] = j == held + 1 && arrive_tones == 2'd2 && j < beat_tones;
-    end
-    for (int i = 0; i < HOLD_SLOTS; i++) begin
-      load_low[i] = !emit && i == held && arrive_tones != 2'd0;
-      load_high[i] = (!emit && i == held + 1 && arrive_tones == 2'd2) || (leftover && i == 0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_held <= '0;
+      take_low <= '0;
+      take_high <= '0;
+      load_low <= '0;
+      load_high <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        take_held[j] <= j < next_held && j < next_beat_tones && next_emit;
+        take_low[j] <= j == next_held && next_arrive != 2'd0 && j < next_beat_tones && next_emit;
+        take_high[j] <= j == next_held + 1 && next_arrive == 2'd2 && j < next_beat_tones && next_emit;
+      end
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        load_low[i] <= !next_emit && i == next_held && next_arrive != 2'd0;
+        load_high[i] <= (!next_emit && i == next_held + 1 && next_arrive == 2'd2) || (next_leftover && i == 0);
+      end
     end
   end
 
@@ -307,10 +360,19 @@ module tdmap_deparse
   logic [3:0] one_segment;
   logic [DEC_BITS-1:0] packed_beat;
 
-  assign four_segments = seg_mask == 4'b1111;
-  assign two_low = seg_mask == 4'b0011;
-  assign two_high = seg_mask == 4'b1100;
-  assign one_segment = (four_segments || two_low || two_high) ? 4'b0000 : seg_mask;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      four_segments <= 1'b0;
+      two_low <= 1'b0;
+      two_high <= 1'b0;
+      one_segment <= 4'b0000;
+    end else if (start_now) begin
+      four_segments <= pending_cfg.seg_mask == 4'b1111;
+      two_low <= pending_cfg.seg_mask == 4'b0011;
+      two_high <= pending_cfg.seg_mask == 4'b1100;
+      one_segment <= start_tones_per_beat == 3'd4 ? pending_cfg.seg_mask : 4'b0000;
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < BLOCKS; n++) begin
@@ -332,20 +394,26 @@ module tdmap_deparse
   end
 
   // beat register
+  logic beat_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_load <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
+      beat_load <= next_emit;
       beat_valid <= emit;
     end
   end
 
+  // beat_load is a copy of emit that carries the load enable of the beat register, which
+  // keeps that fanout off the realignment control
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (beat_load) begin
       beat_data <= packed_beat;
-      beat_first <= beats_done == 10'd0;
-      beat_last <= emit_last;
-      beat_half <= emit_last && half_symbol;
+      beat_first <= at_first;
+      beat_last <= beat_is_last;
+      beat_half <= beat_is_last && half_symbol;
     end
   end
 
@@ -404,6 +472,6 @@ module tdmap_deparse
   booked_room: assert property (@(posedge clk) disable iff (!rst_n)
     booked <= 4'(BEAT_SLOTS));
   start_room: assert property (@(posedge clk) disable iff (!rst_n)
-    !(rd_sym_start && start_pending && !start_now));
+    !(rd_sym_start && start_pending));
 
 endmodule

@@ -34,12 +34,15 @@ module tdmap_output
 
   // skid queue behind the port register
   entry_t                  queue [QUEUE];
-  logic [POINTER_BITS-1:0] write_pointer;
+  logic [QUEUE-1:0]        write_slot;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   queued;
+  logic [POINTER_BITS:0]   next_queued;
+  logic                    queue_filled;
 
   logic   port_valid;
   entry_t port_entry;
+  entry_t queue_head;
   entry_t incoming;
   logic   port_load;
   logic   advance;
@@ -48,27 +51,39 @@ module tdmap_output
   assign incoming = {beat_half, beat_last, beat_first, beat_data};
   assign take = port_valid && dec_ready;
   assign port_load = !port_valid || dec_ready;
-  assign advance = port_load && (queued != '0 || beat_valid);
+  assign advance = port_load && (queue_filled || beat_valid);
+  assign next_queued = queued + (POINTER_BITS + 1)'(beat_valid) - (POINTER_BITS + 1)'(advance);
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      queue[write_pointer] <= incoming;
+    for (int k = 0; k < QUEUE; k++) begin
+      if (beat_valid && write_slot[k]) begin
+        queue[k] <= incoming;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      write_slot <= QUEUE'(1);
       read_pointer <= '0;
       queued <= '0;
+      queue_filled <= 1'b0;
     end else begin
       if (beat_valid) begin
-        write_pointer <= write_pointer == POINTER_BITS'(QUEUE - 1) ? '0 : write_pointer + 1'b1;
+        write_slot <= {write_slot[QUEUE-2:0], write_slot[QUEUE-1]};
       end
       if (advance) begin
         read_pointer <= read_pointer == POINTER_BITS'(QUEUE - 1) ? '0 : read_pointer + 1'b1;
       end
-      queued <= queued + (POINTER_BITS + 1)'(beat_valid) - (POINTER_BITS + 1)'(advance);
+      queued <= next_queued;
+      queue_filled <= next_queued != '0;
+    end
+  end
+
+  always_comb begin
+    queue_head = '0;
+    for (int k = 0; k < QUEUE; k++) begin
+      queue_head = queue_head | {ENTRY_BITS{read_pointer == POINTER_BITS'(k)}} & queue[k];
     end
   end
 
@@ -77,13 +92,13 @@ module tdmap_output
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else if (port_load) begin
-      port_valid <= queued != '0 || beat_valid;
+      port_valid <= queue_filled || beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      port_entry <= queued != '0 ? queue[read_pointer] : incoming;
+      port_entry <= queue_filled ? queue_head : incoming;
     end
   end
 
@@ -106,7 +121,7 @@ module tdmap_output
       beat_taken <= take;
       port_stall <= port_valid && !dec_ready;
       out_sym_done <= take && port_entry[DEC_BITS+1];
-      out_empty <= !xbar_busy && !beat_valid && queued == '0 && !port_valid;
+      out_empty <= !xbar_busy && !beat_valid && !queue_filled && !port_valid;
     end
   end
 
