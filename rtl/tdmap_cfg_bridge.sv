@@ -179,6 +179,9 @@ module tdmap_cfg_bridge (
   // core side, access
   // a cfg reset or a withdrawn request cancels an access that the sequencer still holds; the
   // sequencer answers at once unless the mask access is already with the selector
+  // One rising cfg_clk edge of cfg_rst_n, with core_clk running, is enough for this handshake.
+  // The cfg synchronizer then holds the cfg side for two more edges, long enough for the core
+  // side to see req_q and the event handshake fall and to report busy before any new request.
   assign cancel_now = !req_seen || !cfg_running;
   assign core_idle = core_state == CORE_IDLE;
 
