@@ -376,6 +376,7 @@ module tdmap
   ) u_regs (
     .clk(clk_cfg),
     .rst_n(cfg_rst_sync_n),
+    .arst_n(cfg_rst_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),

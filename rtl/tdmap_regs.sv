@@ -3,6 +3,7 @@ module tdmap_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        arst_n,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [9:0]  cfg_addr,
@@ -32,6 +33,7 @@ module tdmap_regs #(
 
   state_t      state;
   logic        ack_q;
+  logic        irq_q;
   logic        local_access;
   logic        error_write;
   logic [5:0]  error;
@@ -92,8 +94,10 @@ module tdmap_regs #(
   assign fwd_addr = cfg_addr;
   assign fwd_wdata = cfg_wdata;
 
-  // acknowledge falls with the reset, not at the next edge
-  assign cfg_ack = ack_q && rst_n;
+  // both outputs fall with the reset pin itself, not at the next edge, so that they are 0 also
+  // when the pin is low from power-up and the synchronizer has not yet seen an edge
+  assign cfg_ack = ack_q && rst_n && arst_n;
+  assign cfg_irq = irq_q && arst_n;
 
   // local registers
   // an event in the same cycle as a write-one-to-clear of its bit leaves the bit set
@@ -101,13 +105,13 @@ module tdmap_regs #(
     if (!rst_n) begin
       error <= '0;
       irq_enable <= '0;
-      cfg_irq <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
       error <= (error & ~(error_write ? cfg_wdata[5:0] : 6'd0)) | events;
       if (state == IDLE && cfg_req && cfg_we && cfg_addr == ADDR_IRQ_ENABLE) begin
         irq_enable <= cfg_wdata[5:0];
       end
-      cfg_irq <= (error & irq_enable) != '0;
+      irq_q <= (error & irq_enable) != '0;
     end
   end
 
