@@ -11,8 +11,8 @@ module control_tb;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic core_rst_n = 1'b1;
-  logic cfg_rst_n = 1'b1;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
 
   logic        cfg_req = 1'b0;
   logic        cfg_we = 1'b0;
@@ -133,6 +133,7 @@ module control_tb;
   ) u_regs (
     .clk(clk_cfg),
     .rst_n(cfg_rst_sync_n),
+    .arst_n(cfg_rst_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -344,12 +345,14 @@ module control_tb;
   logic        finished;
   int          writes_before;
 
-  // both resets fall just after time 0 so that the asynchronous clears see an edge
+  // both resets are low from time 0, with no edge for the asynchronous clears to see
   initial begin
-    #1;
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    #(100 * CORE_HALF);
+    repeat (100) begin
+      #(CORE_HALF);
+      if (cfg_ack !== 1'b0 || cfg_irq !== 1'b0) begin
+        fail("cfg_ack or cfg_irq not 0 in the power-on reset");
+      end
+    end
 
     // power-on, both resets together, first access in the first cycle after release
     fork
