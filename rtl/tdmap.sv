@@ -38,6 +38,15 @@ module tdmap
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // handshake outputs
+  // the units clear them from the synchronized reset, and the pin forces them low as well so
+  // that they are 0 from power-up, before the synchronizer has seen a clock edge
+  logic input_ready;
+  logic output_valid;
+
+  assign det_ready = input_ready && core_rst_n;
+  assign dec_valid = output_valid && core_rst_n;
+
   // clocks and resets
   logic clk_core;
   logic clk_cfg;
@@ -136,7 +145,7 @@ module tdmap
     .det_valid(det_valid),
     .det_first(det_first),
     .det_data(det_data),
-    .det_ready(det_ready),
+    .det_ready(input_ready),
     .input_on(input_on),
     .input_en_next(input_en_next),
     .start_allow(start_allow),
@@ -277,7 +286,7 @@ module tdmap
     .beat_taken(beat_taken),
     .port_stall(port_stall),
     .xbar_busy(xbar_busy),
-    .dec_valid(dec_valid),
+    .dec_valid(output_valid),
     .dec_ready(dec_ready),
     .dec_data(dec_data),
     .dec_first(dec_first),
