@@ -56,6 +56,8 @@ module tdmap_cfg_bridge (
   logic [5:0]  event_pending;
   logic [5:0]  event_hold;
   logic        event_launch;
+  logic        cfg_was_running;
+  logic        cfg_reset_start;
 
   // cfg side, access request
   // hold_* have no reset, so a cfg reset in mid-access leaves them stable under a request that
@@ -239,14 +241,27 @@ module tdmap_cfg_bridge (
   end
 
   // core side, events
-  // a cfg reset clears ERROR, so events pending or in flight while the core side sees it are
-  // dropped; the cfg side leaves reset only after the dropped request has reached it as 0
+  // a cfg reset clears ERROR, so events pending or in flight when the core side sees it begin
+  // are dropped, and those raised during it wait for its end; the cfg side leaves reset only
+  // after the dropped request has reached it as 0
+  assign cfg_reset_start = cfg_was_running && !cfg_running;
   assign event_launch = !event_req_q && !event_ack_seen && event_pending != '0 && cfg_running;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !cfg_running) begin
+    if (!core_rst_n) begin
+      cfg_was_running <= 1'b0;
+    end else begin
+      cfg_was_running <= cfg_running;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
       event_req_q <= 1'b0;
       event_pending <= '0;
+    end else if (cfg_reset_start || !cfg_running) begin
+      event_req_q <= 1'b0;
+      event_pending <= cfg_reset_start ? core_events : event_pending | core_events;
     end else begin
       if (event_launch) begin
         event_req_q <= 1'b1;
