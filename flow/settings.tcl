@@ -5,6 +5,13 @@ set lib_flavours {LVT RVT SLVT}
 set macro_masters {fakeram_256x128 fakeram7_256x32}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* ICG*
+    DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+    DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
+    SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+}
 
 # floorplan
 set core_utilization 0.63
@@ -14,7 +21,7 @@ set west_column 30.0
 set east_column 20.0
 set spine 20.0
 set macro_halo 2.0
-set pair_gap 0.0
+set pair_gap 1.0
 set min_row_width 14.0
 set tap_distance 25
 

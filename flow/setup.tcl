@@ -20,6 +20,10 @@ foreach master $macro_masters {
     read_liberty $lib_dir/$master.lib
 }
 
+# The same cells as in synthesis stay out of repair: no flop changes its
+# threshold or loses its scan twin.
+set_dont_use $dont_use_cells
+
 proc open_stage {stage} {
     global build
     read_db $build/$stage/tdmap.odb
