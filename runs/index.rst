@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at the slow corner with
+5% OCV, the uncertainties and ideal clocks until the clock tree is built. The
+SRAM timing rests on a typical-only model, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `First synthesis <first-synthesis.rst>`_
+     - synthesis
+     - -221 (estimate)
+     -
+     -
+     -
+     -
+     - 49,056
+   * - `First placement <first-placement.rst>`_
+     - detailed placement
+     - -118.6
+     - -27,742
+     - -7.1
+     - 0.098 (global placement)
+     - not run
+     - 54,729
