@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2",
+                 "+test=rusizes", "+test=cfgchange", "+test=framing", "+test=resets",
+                 "+test=decstall", "+test=regs"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tdmap_model.py",
