@@ -10,6 +10,9 @@ set_case_analysis 0 [get_ports test_mode]
 # scan shift is off, so every clock gate follows its enable register
 set_case_analysis 0 [get_ports scan_en]
 
+# The chip holds the chain inputs at 0 outside scan, and shift mode times them.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # The four regional gates get clocks of their own so that each branch can be
 # reported and balanced alone. They carry core_clk unchanged.
 foreach branch {input bank0 bank1 output} {
@@ -30,7 +33,6 @@ set_timing_derate -late 1.05 -net_delay
 # the SRAM macros have a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
 # drivers and loads

@@ -21,7 +21,6 @@ set_timing_derate -late 1.05 -net_delay
 # the SRAM macros have a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
 # drivers and loads
