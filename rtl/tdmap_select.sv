@@ -34,6 +34,7 @@ module tdmap_select
 
   output logic [2*TONE_LANES-1:0][TONE_BITS-1:0]   weight_llr,
   output logic [2*TONE_LANES-1:0][WEIGHT_BITS-1:0] weight_factor,
+  output logic                                     weight_clear,
   input  logic [2*TONE_LANES-1:0][TONE_BITS-1:0]   weight_result,
 
   output logic [LANES-1:0]                         tone_valid,
@@ -69,18 +70,20 @@ module tdmap_select
   logic [SEGMENTS-1:0][9:0]      count_next;
   logic                          overflow_q;
 
+  logic                          idle;
   logic                          starting;
   logic                          take;
   logic                          in_beat;
   logic                          in_tail;
   logic                          symbol_end;
   logic                          finish;
-  logic                          zero_weight;
   logic [SEGMENTS-1:0]           active;
   logic [SEGMENTS-1:0][1:0]      code;
   logic [SEGMENTS-1:0]           in_phase;
   logic [SEGMENTS-1:0]           selected;
   logic [SEGMENTS-1:0]           data_bin;
+  logic [SEGMENTS-1:0]           at_full;
+  logic [SEGMENTS-1:0]           at_last;
   logic [SEGMENTS-1:0]           full;
   logic [SEGMENTS-1:0]           keep;
   logic [SEGMENTS-1:0]           extra;
@@ -110,14 +113,15 @@ module tdmap_select
 
   // beat sequencing
   assign phase_last = (PHASES == 1) | phase;
-  assign starting = (state == IDLE) & beat_valid & beat_start;
+  assign idle = state == IDLE;
+  assign starting = idle & beat_valid & beat_start;
   assign take = starting | ((state == RUN) & beat_valid & ~phase);
   assign in_beat = take | ((state == RUN) & phase);
   assign beat_pop = in_beat & phase_last;
   assign in_tail = (state == TAIL) & room_q;
-  assign select_free = state == IDLE;
+  assign select_free = idle;
   assign symbol_end = (state == RUN) & beat_pop & (beat_bin == LAST_BIN);
-  assign active = starting ? next_cfg.seg_mask : seg_mask_q;
+  assign active = idle ? next_cfg.seg_mask : seg_mask_q;
 
   // tone selection per segment
   always_comb begin
@@ -127,12 +131,14 @@ module tdmap_select
       selected[g] = in_beat & in_phase[g] & active[g];
       data_bin[g] = selected[g] & (code[g] == 2'd1);
       reserved[g] = selected[g] & (code[g] == 2'd3);
-      full[g] = ~starting & (count[g] == tones_q);
+      at_full[g] = count[g] == tones_q;
+      at_last[g] = count[g] == tones_last_q;
+      full[g] = ~idle & at_full[g];
       extra[g] = data_bin[g] & full[g];
-      keep[g] = (data_bin[g] & ~full[g]) | (in_tail & in_phase[g] & seg_mask_q[g] & (count[g] != tones_q));
-      last[g] = keep[g] & ~starting & (count[g] == tones_last_q);
-      count_next[g] = (starting ? 10'd0 : count[g]) + 10'(keep[g]);
-      short[g] = seg_mask_q[g] & (count_next[g] != tones_q);
+      keep[g] = (data_bin[g] & ~full[g]) | (in_tail & in_phase[g] & seg_mask_q[g] & ~at_full[g]);
+      last[g] = keep[g] & ~idle & at_last[g];
+      count_next[g] = (idle ? 10'd0 : count[g]) + 10'(keep[g]);
+      short[g] = seg_mask_q[g] & ~at_full[g] & ~(at_last[g] & keep[g]);
     end
   end
 
@@ -195,13 +201,13 @@ module tdmap_select
         phase <= ~phase;
       end
       room_q <= &room;
-      if (starting) begin
+      if (idle) begin
         seg_mask_q <= next_cfg.seg_mask;
         tones_q <= ru_data_tones(next_cfg.ru_size);
         tones_last_q <= ru_data_tones(next_cfg.ru_size) - 10'd1;
       end
       count <= count_next;
-      overflow_q <= (overflow_q & ~starting) | |extra;
+      overflow_q <= (overflow_q & ~idle) | |extra;
       tone_count_q <= symbol_end & (|short | overflow_q | |extra);
       mask_code_q <= |reserved;
     end
@@ -246,8 +252,9 @@ module tdmap_select
 
   // weighting unit inputs
   // With fewer than four lanes, unit slot j takes segment j in phase 0 and
-  // segment j + TONE_LANES in phase 1.
-  assign zero_weight = beat_zero | (state == TAIL);
+  // segment j + TONE_LANES in phase 1. Fill and tail tones are cleared in the
+  // units' first stage, which keeps the clear off the multiplier inputs.
+  assign weight_clear = beat_zero | (state == TAIL);
 
   for (genvar i = 0; i < UNITS; i++) begin : g_unit
     localparam int STREAM = i / TONE_LANES;
@@ -257,7 +264,7 @@ module tdmap_select
     logic [IN_TONE_BITS-1:0] tone;
     assign tone = phase ? beat_data[SECOND +: IN_TONE_BITS] : beat_data[FIRST +: IN_TONE_BITS];
     assign weight_llr[i] = tone[TONE_BITS-1:0];
-    assign weight_factor[i] = zero_weight ? '0 : tone[TONE_BITS +: WEIGHT_BITS];
+    assign weight_factor[i] = tone[TONE_BITS +: WEIGHT_BITS];
   end
 
   // tags beside the two weighting stages

@@ -4,6 +4,7 @@ module tdmap_weight
   input  logic                   clk,
   input  logic [TONE_BITS-1:0]   llr_in,
   input  logic [WEIGHT_BITS-1:0] weight_in,
+  input  logic                   clear,
   output logic [TONE_BITS-1:0]   llr_out
 );
 
@@ -33,7 +34,7 @@ module tdmap_weight
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LLRS_PER_TONE; j++) begin
-      scaled[j] <= scale(llr_in[LLR_BITS*j +: LLR_BITS], weight_in);
+      scaled[j] <= clear ? 7'd0 : scale(llr_in[LLR_BITS*j +: LLR_BITS], weight_in);
     end
   end
 

@@ -72,6 +72,7 @@ module input_tb
   logic                                     err_mask_code;
   logic [UNITS-1:0][TONE_BITS-1:0]          weight_llr;
   logic [UNITS-1:0][WEIGHT_BITS-1:0]        weight_factor;
+  logic                                     weight_clear;
   logic [UNITS-1:0][TONE_BITS-1:0]          weight_result;
   logic [LANES-1:0]                         tone_valid;
   logic [LANES-1:0][TONE_BITS-1:0]          tone_data;
@@ -133,6 +134,7 @@ module input_tb
     .err_mask_code  (err_mask_code),
     .weight_llr     (weight_llr),
     .weight_factor  (weight_factor),
+    .weight_clear   (weight_clear),
     .weight_result  (weight_result),
     .tone_valid     (tone_valid),
     .tone_data      (tone_data),
@@ -144,6 +146,7 @@ module input_tb
       .clk       (clk),
       .llr_in    (weight_llr[i]),
       .weight_in (weight_factor[i]),
+      .clear     (weight_clear),
       .llr_out   (weight_result[i])
     );
   end
