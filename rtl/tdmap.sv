@@ -132,6 +132,7 @@ module tdmap
   logic [UNITS-1:0][TONE_BITS-1:0]      weight_llr;
   logic [UNITS-1:0][WEIGHT_BITS-1:0]    weight_factor;
   logic [UNITS-1:0][TONE_BITS-1:0]      weight_result;
+  logic                                 weight_clear;
   logic [LANES-1:0]                     tone_valid;
   logic [LANES-1:0][TONE_BITS-1:0]      tone_data;
   logic [LANES-1:0]                     tone_last;
@@ -197,6 +198,7 @@ module tdmap
     .weight_llr(weight_llr),
     .weight_factor(weight_factor),
     .weight_result(weight_result),
+    .weight_clear(weight_clear),
     .tone_valid(tone_valid),
     .tone_data(tone_data),
     .tone_last(tone_last)
@@ -206,6 +208,7 @@ module tdmap
     .clk(clk_input),
     .llr_in(weight_llr),
     .weight_in(weight_factor),
+    .clear(weight_clear),
     .llr_out(weight_result)
   );
 
