@@ -43,7 +43,7 @@
   "model": "model/tdmap_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tdmap_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/tdmap_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
