@@ -10,7 +10,7 @@ const
   CORE_RST_CFG: 3;
 
   -- 0 none, 1 cfg side reissues before the acknowledge falls,
-  -- 2 synchronizers cleared by reset and the cfg side resets to idle,
+  -- 2 cfg side synchronizers cleared by reset and the cfg side resets to idle,
   -- 3 core side ignores a request that falls while it waits,
   -- 4 core event side resets to idle
   FAULT: 0;
