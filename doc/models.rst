@@ -39,7 +39,7 @@ Results of the committed models, rumur 2025.02.02 (Debian package), two threads:
      - ratio 7, resets of 8 own edges, ``core_rst_n`` over 3 ``cfg_clk`` edges
      - 388,566
      - 1,955,202
-     - 32 s
+     - 19 to 32 s
      - no error
 
 Bank pair
@@ -209,7 +209,7 @@ Results:
      - result
    * - as committed
      - 388,566
-     - no error, 32 s
+     - no error, 19 s and 32 s in two runs
    * - ``CORE_RST_CFG=0``
      - 59,005
      - phantom access at power-on
