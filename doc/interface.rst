@@ -331,7 +331,7 @@ dropped; both are acknowledged.
    * - 0x003
      - ``STATUS``
      - RO
-     - 0x00000001
+     - 0x00000003
      - ``[0]`` IDLE: no symbol in the block; ``[1]`` INPUT_IDLE: no symbol in the
        input region; ``[31:16]`` symbols sent to the decoder, wrapping
    * - 0x004
@@ -422,7 +422,7 @@ of its own clock.
      - clears
      - seen by the other domain
    * - ``core_rst_n``
-     - 8 rising edges of ``core_clk``
+     - 8 rising edges of ``core_clk`` and 3 rising edges of ``cfg_clk``
      - every core-domain control register, ``CTRL`` and ``RU_CFG`` to reset values,
        symbols in flight are lost; ``det_ready`` and ``dec_valid`` are 0 from
        assertion
@@ -435,5 +435,7 @@ of its own clock.
      - nothing else: symbols keep flowing with the core registers unchanged
 
 During either reset the port of that domain takes no transfer. The mask contents
-survive both resets. The first access after a reset may come in the first cycle after
+survive both resets. The ``cfg_clk`` edges of ``core_rst_n`` let the register port's
+side of an error event in flight see the core side withdraw it, so that no stale
+acknowledge ends the next event. The first access after a reset may come in the first cycle after
 release.
