@@ -155,7 +155,8 @@ module tdmap_tb;
     return seed == 0 ? 32'd1 : seed;
   endfunction
 
-  function automatic logic [527:0] make_beat(inout logic [31:0] state);
+  // next generator state and the beat drawn on the way, {state, beat}
+  function automatic logic [559:0] make_beat(input logic [31:0] state);
     logic [527:0] beat;
     logic [31:0] low;
     logic [31:0] high;
@@ -170,7 +171,7 @@ module tdmap_tb;
       top = state;
       beat[66 * tone +: 66] = {top[1:0], high, low};
     end
-    return beat;
+    return {state, beat};
   endfunction
 
   // stall and start-state draws, own stream so the data stream stays the model's
@@ -480,10 +481,10 @@ module tdmap_tb;
       end
     end
     if (det_stray_left > 0) begin
-      det_current = make_beat(det_stray_state);
+      {det_stray_state, det_current} = make_beat(det_stray_state);
       det_current_first = 1'b0;
     end else begin
-      det_current = make_beat(det_state);
+      {det_state, det_current} = make_beat(det_state);
       det_current_first = det_beat == 0;
     end
   endtask
@@ -499,10 +500,10 @@ module tdmap_tb;
         det_state = prng_seed(sym_seed(det_symbol));
         det_stray_state = prng_seed(sym_seed(det_symbol) ^ 32'hA5A5_A5A5);
         if (det_stray_left > 0) begin
-          det_current = make_beat(det_stray_state);
+          {det_stray_state, det_current} = make_beat(det_stray_state);
           det_current_first = 1'b0;
         end else begin
-          det_current = make_beat(det_state);
+          {det_state, det_current} = make_beat(det_state);
           det_current_first = 1'b1;
         end
       end
