@@ -53,6 +53,16 @@ Timing
 
 No timing repair has run yet; placement only buffers for slew and fan-out.
 
+Early sign-off
+--------------
+
+The early sign-off run on the placed DEF first failed two checks. The scan
+inputs had no input delay in functional mode, and the early check derate of
+0.90 on the SRAMs made their hold checks optimistic. The chain inputs are now
+held at 0 by case analysis in functional mode, and only the late check derate
+remains. The second run gave SIGNOFF PARTIAL with lock, placement (taps),
+exceptions, constrained and sdc passing.
+
 Not checked
 -----------
 
