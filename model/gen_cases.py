@@ -3,6 +3,13 @@
 
 The symbol lists below follow the order in which tdmap_tb sends them, so a change
 here needs the same change in the bench's test of that name.
+
+A case file is one 32-bit hex word a line for $readmemh: the magic word, the mask
+count, 256 words per mask, the symbol count, then per symbol RU_CFG, mask index,
+generator seed, beats sent, beats without det_first sent ahead of beat 0, expected
+ERROR bits, decoder beats, and flags (bit 0 half last beat, bit 1 full data). The
+expected beats follow as 15 words each (LLR 0 in bit 0 of the first word) with full
+data, else as one zlib CRC-32 each over the 60 bytes of dec_data, LLR 0 first.
 """
 
 import argparse

@@ -75,7 +75,12 @@ class Xorshift32:
 
 
 def det_beats(seed, count):
-    """Detector beats of one symbol: three draws a tone, tone 0 first."""
+    """Detector beats of one symbol from its seed.
+
+    Each tone takes three draws, tone 0 of beat 0 first: the first gives bits 31:0,
+    the second bits 63:32 and the low two bits of the third bits 65:64. Beats sent
+    without det_first ahead of beat 0 use the seed from stray_seed().
+    """
     prng = Xorshift32(seed)
     beats = []
     for _ in range(count):
