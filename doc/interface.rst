@@ -153,7 +153,8 @@ Pins
 Both handshake ports transfer a beat on every rising ``core_clk`` edge at which valid
 and ready are both 1. ``det_data`` and ``det_first`` are sampled only with
 ``det_valid``. The block drives ``dec_data`` and the three sideband bits only while
-``dec_valid`` is 1; they are 0 otherwise. Once ``dec_valid`` is 1 it stays 1, with
+``dec_valid`` is 1; they are 0 otherwise, except that ``dec_data`` clears only at the
+first ``core_clk`` edge of a core reset while ``dec_valid`` falls at once. Once ``dec_valid`` is 1 it stays 1, with
 data unchanged, until the beat is taken. ``det_valid`` may fall without a transfer.
 
 Detector beat

@@ -222,7 +222,7 @@ Progress
   queue then fills and ``det_ready`` falls.
 
 Write queue
-  Each controller has an in-order write queue of 26 words. A word enters it when its
+  Each controller has an in-order write queue of 20 words. A word enters it when its
   second tone (or its padding tone) arrives and leaves when rule 1 and the bank allow;
   a read has the bank first. The address generator steps when a write issues, so
   entries hold data only. ``bank_room[l]`` is 1 while at most 16 words are queued: the
@@ -657,7 +657,7 @@ with cell counts, and the widths follow by the same rule: area divided by height
      - 1,650
      - 22 x 230
    * - pair channel (8)
-     - write queue (26 x 120), read register, address generator, controller
+     - write queue (20 x 120), read register, address generator, controller
      - 3,400 each
      - 1,730 each
      - 32 x 84
@@ -693,7 +693,7 @@ The core follows from (23,800 + 22,823) / 0.63 = 74,000 um2 at 1.4:1. The rows a
 84 + 84 um tall, which leaves 62 um for the centre band. Across, 22 + 2 x 65.4 + 20 +
 2 x 65.4 + 12 = 316 um against 322 leaves 6 um for halos. A channel is then 64% full and
 the centre band 37%. The pairing buffers (1,200 flops a lane) do not fit a channel beside
-a 26-word queue at 65% without widening it to 43 um, so they sit in the centre band, and
+a 20-word queue at 65% without widening it to 43 um, so they sit in the centre band, and
 the write bus from each buffer to its pair is 120 bits. If the sizing record gives more
 than one sign-off level holds (about 110,000 cells), ``TONE_LANES`` goes to 2 and this
 table is derived again.

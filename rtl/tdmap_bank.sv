@@ -2,7 +2,7 @@ module tdmap_bank
   import tdmap_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int QUEUE_DEPTH = 26
+  parameter int QUEUE_DEPTH = 20
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

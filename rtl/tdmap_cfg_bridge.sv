@@ -185,7 +185,16 @@ module tdmap_cfg_bridge (
   // The cfg synchronizer then holds the cfg side for two more edges, long enough for the core
   // side to see req_q and the event handshake fall and to report busy before any new request.
   assign cancel_now = !req_seen || !cfg_running;
-  assign core_idle = core_state == CORE_IDLE;
+
+  // idle goes through a register of its own, because a decode of the state could glitch
+  // into the cfg synchronizer
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_idle <= 1'b1;
+    end else begin
+      core_idle <= core_state == CORE_IDLE;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -96,16 +96,18 @@ module tdmap_output
     end
   end
 
+  // an emptied port register loads zeros, so the data reads 0 between beats
   always_ff @(posedge clk) begin
-    if (advance) begin
-      port_entry <= queue_filled ? queue_head : incoming;
+    if (port_load || !rst_n) begin
+      port_entry <= advance && rst_n ? (queue_filled ? queue_head : incoming) : '0;
     end
   end
 
   // The synchronizer output is asserted asynchronously, so dec_valid falls with it rather
-  // than at the next edge. The data bits follow dec_valid to read 0 between beats.
+  // than at the next edge. The data bits are cleared at that edge instead, which keeps the
+  // reset off the 480 data pins.
   assign dec_valid = port_valid && rst_n;
-  assign dec_data = port_entry[DEC_BITS-1:0] & {DEC_BITS{dec_valid}};
+  assign dec_data = port_entry[DEC_BITS-1:0];
   assign dec_first = port_entry[DEC_BITS] && dec_valid;
   assign dec_last = port_entry[DEC_BITS+1] && dec_valid;
   assign dec_half = port_entry[DEC_BITS+2] && dec_valid;
