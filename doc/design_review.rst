@@ -37,7 +37,7 @@ test or run that does not exist yet is marked planned.
        reads overtake writes.
      - serious
      - Hazard rules 1 to 4 with the stride scheme, proved for every RU size; write queue
-       of 26 words and ``bank_room`` to ``det_ready``.
+       of 20 words and ``bank_room`` to ``det_ready``.
      - ``model/hazard_proof.py`` (passes); hazard assertion in ``tdmap_bank``,
        test=stalls, bank pair model; planned
    * - R4
