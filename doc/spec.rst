@@ -225,7 +225,7 @@ Write queue
   Each controller has an in-order write queue of 20 words. A word enters it when its
   second tone (or its padding tone) arrives and leaves when rule 1 and the bank allow;
   a read has the bank first. The address generator steps when a write issues, so
-  entries hold data only. ``bank_room[l]`` is 1 while at most 16 words are queued: the
+  entries hold data only. ``bank_room[l]`` is 1 while at most 10 words are queued: the
   other 10 entries take the eight tones that can follow a falling ``bank_room``, the
   tone at the port and the one in the input register.
 
