@@ -89,7 +89,10 @@ def case_workload():
 
 
 def case_stalls():
-    return [ALL_996], [symbol(0xF5, 0) for _ in range(8 + 12)]
+    symbols = [symbol(0xF5, 0) for _ in range(8 + 12 + 3)]
+    symbols += [symbol(code, 1) for code in (0x15, 0x24, 0x43, 0x82, 0x82)]
+    symbols += [symbol(code, 2) for code in (0x35, 0x41, 0x80, 0x25)]
+    return [ALL_996, MIX_A, MIX_B], symbols
 
 
 def case_rusizes():

@@ -186,6 +186,31 @@ module tdmap_tb;
     return (draw() % 100) < percent;
   endfunction
 
+  // stalls in runs of 1 to 40 cycles, so that a write can wait on its read for long
+  int burst_limit = 1;
+  int det_run_left = 0;
+  bit det_run_stalled = 1'b0;
+  int dec_run_left = 0;
+  bit dec_run_stalled = 1'b0;
+
+  function automatic bit det_stalled();
+    if (det_run_left == 0) begin
+      det_run_stalled = chance(det_stall_percent);
+      det_run_left = 1 + draw() % burst_limit;
+    end
+    det_run_left--;
+    return det_run_stalled;
+  endfunction
+
+  function automatic bit dec_stalled();
+    if (dec_run_left == 0) begin
+      dec_run_stalled = chance(dec_stall_percent);
+      dec_run_left = 1 + draw() % burst_limit;
+    end
+    dec_run_left--;
+    return dec_run_stalled;
+  endfunction
+
   function automatic logic [527:0] draw_wide();
     logic [527:0] value;
     for (int i = 0; i < 17; i++)
@@ -337,6 +362,7 @@ module tdmap_tb;
   realtime start_time [MAX_SYMBOLS];
   int symbols_started = 0;
   int symbols_out = 0;
+  int symbols_since_reset = 0;
   logic [31:0] previous_cfg = '1;
   int in_symbol = -1;
 
@@ -371,6 +397,7 @@ module tdmap_tb;
     previous_cfg = '1;
     previous_stalled = 1'b0;
     symbols_out = symbols_started;
+    symbols_since_reset = 0;
     det_hold_count = 0;
     dec_hold_count = 0;
     applied_ru_cfg = RU_CFG_RESET;
@@ -422,6 +449,7 @@ module tdmap_tb;
       done_time[symbol] = $realtime;
       expected_error |= sym_errors(symbol);
       symbols_out++;
+      symbols_since_reset++;
       expect_symbol = -1;
       expect_beat = 0;
     end
@@ -514,7 +542,7 @@ module tdmap_tb;
       det_current_first = 1'b0;
     end
     offer = (det_symbol >= 0 || det_raw_active) && !det_hold && det_hold_count == 0
-            && !chance(det_stall_percent);
+            && !det_stalled();
     if (det_hold_count > 0)
       det_hold_count--;
     if (core_inputs_random) begin
@@ -546,7 +574,7 @@ module tdmap_tb;
       pattern_left--;
       ready = !pattern_low;
     end else begin
-      ready = !chance(dec_stall_percent);
+      ready = !dec_stalled();
     end
     if (dec_hold_count > 0) begin
       ready = 1'b0;
@@ -922,14 +950,25 @@ module tdmap_tb;
 
     // det_valid rising at each offset from the end of the previous symbol, so one of them meets the input gate closing
     dec_stall_percent = 20;
-    for (int s = 8; s < symbol_count; s++) begin
+    for (int s = 8; s < 20; s++) begin
       gap = (run_seed % 2 == 1 ? 0 : 12) + s - 8;
       det_start_after = det_last_cycle + gap;
       det_queue.push_back(s);
       wait_input_done(s);
     end
-    wait_done(symbol_count - 1);
+    wait_done(19);
+    $display("NOTE det_valid rose %0d to %0d cycles after the last beat of the previous symbol", gap - 11, gap);
+
+    // long stall runs on both ports over every segment mode
+    burst_limit = 40;
+    det_stall_percent = 40;
+    dec_stall_percent = 50;
+    run_series(20, 22);
+    run_series(23, 27);
+    run_series(28, symbol_count - 1);
+    det_stall_percent = 0;
     dec_stall_percent = 0;
+    burst_limit = 1;
     check_error("after the stalls");
   endtask
 
@@ -972,7 +1011,6 @@ module tdmap_tb;
       fail("symbol started with CTRL.ENABLE clear");
     reg_write(ADDR_CTRL, 32'h1);
     wait_done(11);
-    reg_read(ADDR_STATUS, data);
     check_error("after the configuration changes");
   endtask
 
@@ -1135,6 +1173,8 @@ module tdmap_tb;
 
     // cfg reset in each cycle of an access to a core register
     measure_access(ADDR_RU_CFG, length);
+    $display("NOTE an access to RU_CFG takes %0d cfg_clk cycles; cfg reset swept over cycles 0 to %0d",
+             length, length + 1);
     for (int at = 0; at <= length + 1; at++) begin
       old_value = applied_ru_cfg;
       new_value = old_value == 32'hF5 ? 32'h15 : 32'hF5;
@@ -1177,6 +1217,7 @@ module tdmap_tb;
     dec_pattern = 1'b1;
     run_series(0, symbol_count - 1);
     dec_pattern = 1'b0;
+    $display("NOTE dec_ready fell %0d times", pattern_count / 2);
     check_error("after the decoder stalls");
   endtask
 
@@ -1296,6 +1337,7 @@ module tdmap_tb;
     endcase
     if (symbols_started != symbols_out)
       fail($sformatf("%0d symbols started and %0d left", symbols_started, symbols_out));
+    reg_expect(ADDR_STATUS, symbols_since_reset << 16, 32'hFFFF_0000, "(symbols sent)");
     finish_bench();
   end
 
