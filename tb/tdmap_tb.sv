@@ -686,6 +686,13 @@ module tdmap_tb;
     end
     rdata = cfg_rdata;
     cfg_acked(we, addr, wdata);
+
+    // a master may see cfg_ack a cycle or two late
+    repeat (draw() % 3) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b1 || cfg_rdata !== rdata)
+        fail($sformatf("cfg_ack or cfg_rdata changed while cfg_req was still 1 (address %03h)", addr));
+    end
     cfg_req = 1'b0;
     cfg_we = draw() % 2;
     cfg_addr = draw();
