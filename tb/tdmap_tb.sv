@@ -33,8 +33,8 @@ module tdmap_tb;
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
@@ -852,8 +852,9 @@ module tdmap_tb;
   endtask
 
   // resets, each asserted between edges and held for exactly the given rising edges
-  task automatic core_reset_edges(input int edges, input bit random_inputs, input int first_symbol = -1);
-    #(core_period * 0.3);
+  task automatic core_reset_edges(input int edges, input bit random_inputs, input int first_symbol = -1,
+                                  input realtime lead = 0.2);
+    #(lead);
     core_rst_n = 1'b0;
     core_reset_state();
     if (first_symbol >= 0)
@@ -867,8 +868,8 @@ module tdmap_tb;
     expected_error |= CORE_RESET;
   endtask
 
-  task automatic cfg_reset_edges(input int edges, input bit random_inputs);
-    #1.3;
+  task automatic cfg_reset_edges(input int edges, input bit random_inputs, input realtime lead = 1.3);
+    #(lead);
     cfg_rst_n = 1'b0;
     expected_error = '0;
     error_unknown = '0;
@@ -884,9 +885,10 @@ module tdmap_tb;
   task automatic power_on(input int edges, input bit random_inputs);
     for (int w = 0; w < 256; w++)
       mask_known[w] = 1'b0;
+    // both fall right after time 0, before the first edge of either clock
     fork
-      core_reset_edges(edges, random_inputs);
-      cfg_reset_edges(edges, random_inputs);
+      core_reset_edges(edges, random_inputs, -1, 0.01);
+      cfg_reset_edges(edges, random_inputs, 0.01);
     join
     // with both in reset the core leaves first, and whether CORE_RESET survives the cfg reset is open
     error_unknown = CORE_RESET;
