@@ -25,10 +25,12 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 # Flops without a scan twin (DFFHQx4, DFFLQx4) are barred so that every
 # register can later become an SDFH, and flops other than LVT would slow the
 # clock-to-output. The LVT set/reset flop stays for the reset synchronizers.
-# Scan flops and clock gates are only instantiated.
+# Scan flops are only instantiated, and ICGx1 in RVT is the one gate that
+# clock gating may infer.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
-    DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* SDF* ICG*
+    DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* SDF*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
     DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
     DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 }
@@ -49,6 +51,10 @@ set_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_cg_*.u_cell}]
 # that case analysis on test_mode cuts the raw reset from the core logic.
 set_dont_touch [get_cells {u_core_rst u_cfg_rst}]
 read_sdc -read_dir /opt/signoff $sdc
+
+# clock gates on register enables
+# Their test enable is tied low here; the scan step joins it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
