@@ -11,7 +11,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place check early picture clean FORCE
+.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds eco trunk ci-flow check early picture clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -26,7 +26,7 @@ endef
 # synthesis
 SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json
 $(STAMPS)/synth.sha: FORCE
-	$(call stage_hash,$(SYNTH_INPUTS),$(SYNTH))
+	$(call stage_hash,$(SYNTH_INPUTS),$(SYNTH_TOOL))
 
 $(FLOW_BUILD)/synth/tdmap.v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)/stages
@@ -38,7 +38,7 @@ synth: $(FLOW_BUILD)/synth/tdmap.v
 # floorplan: die, macros, pins, rows, tracks and taps
 FLOORPLAN_INPUTS := $(FLOW_BUILD)/synth/tdmap.v $(FUNC_SDC) $(FLOW_LIBRARY) flow/floorplan.tcl
 $(STAMPS)/floorplan.sha: FORCE
-	$(call stage_hash,$(FLOORPLAN_INPUTS),$(LAYOUT))
+	$(call stage_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/floorplan/tdmap.odb: $(STAMPS)/floorplan.sha $(FLOW_BUILD)/synth/tdmap.v
 	@mkdir -p $(@D)
@@ -49,7 +49,7 @@ floorplan: $(FLOW_BUILD)/floorplan/tdmap.odb
 # power grid
 PDN_INPUTS := $(FLOW_BUILD)/floorplan/tdmap.def $(FLOW_LIBRARY) flow/pdn.tcl
 $(STAMPS)/pdn.sha: FORCE
-	$(call stage_hash,$(PDN_INPUTS),$(LAYOUT))
+	$(call stage_hash,$(PDN_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/pdn/tdmap.odb: $(STAMPS)/pdn.sha $(FLOW_BUILD)/floorplan/tdmap.odb
 	@mkdir -p $(@D)
@@ -60,13 +60,76 @@ pdn: $(FLOW_BUILD)/pdn/tdmap.odb
 # placement with scan
 PLACE_INPUTS := $(FLOW_BUILD)/pdn/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl
 $(STAMPS)/place.sha: FORCE
-	$(call stage_hash,$(PLACE_INPUTS),$(LAYOUT))
+	$(call stage_hash,$(PLACE_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/place/tdmap.odb: $(STAMPS)/place.sha $(FLOW_BUILD)/pdn/tdmap.odb
 	@mkdir -p $(@D)
 	$(LAYOUT) $(@D)/place.log flow/place.tcl > /dev/null || { tail -30 $(@D)/place.log; exit 1; }
 
 place: $(FLOW_BUILD)/place/tdmap.odb
+
+# clock tree, then timing repair at both corners and shift hold
+CTS_INPUTS := $(FLOW_BUILD)/place/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) constraints/tdmap_shift_flow.sdc $(FLOW_LIBRARY) flow/cts.tcl
+$(STAMPS)/cts.sha: FORCE
+	$(call stage_hash,$(CTS_INPUTS),$(LAYOUT_TOOL))
+
+$(FLOW_BUILD)/cts/tdmap.odb: $(STAMPS)/cts.sha $(FLOW_BUILD)/place/tdmap.odb
+	@mkdir -p $(@D)
+	$(LAYOUT) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -30 $(@D)/cts.log; exit 1; }
+
+cts: $(FLOW_BUILD)/cts/tdmap.odb
+
+# Later stages follow one pattern: a script of the same name on the database
+# of the stage before.
+define layout_stage
+$(1)_INPUTS := $(FLOW_BUILD)/$(2)/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/$(1).tcl $(3)
+$(STAMPS)/$(1).sha: FORCE
+	$$(call stage_hash,$$($(1)_INPUTS),$(LAYOUT_TOOL))
+
+$(FLOW_BUILD)/$(1)/tdmap.odb: $(STAMPS)/$(1).sha $(FLOW_BUILD)/$(2)/tdmap.odb
+	@mkdir -p $$(@D)
+	$(LAYOUT) $$(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,shift_hold,cts,$(SHIFT_SDC) constraints/tdmap_shift_flow.sdc))
+$(eval $(call layout_stage,grt,shift_hold,))
+$(eval $(call layout_stage,route,grt,))
+$(eval $(call layout_stage,final,route,))
+
+shift-hold: $(FLOW_BUILD)/shift_hold/tdmap.odb
+grt: $(FLOW_BUILD)/grt/tdmap.odb
+route: $(FLOW_BUILD)/route/tdmap.odb
+final: $(FLOW_BUILD)/final/tdmap.odb
+
+# GDS: the final DEF with the cells' layouts, merged by KLayout
+GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+$(FLOW_BUILD)/final/tdmap.gds: $(FLOW_BUILD)/final/tdmap.odb scripts/merge_gds.py
+	klayout -zz -rd def_file=$(FLOW_BUILD)/final/tdmap.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/final/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+
+gds: $(FLOW_BUILD)/final/tdmap.gds
+
+# ECO on the routed and filled database; ECO_SPEF_DIR may name sign-off's
+# parasitics (slow.spef, fast.spef)
+$(eval $(call layout_stage,eco,final,))
+eco: $(FLOW_BUILD)/eco/tdmap.odb
+
+# gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
+TRUNK_STAGE ?= route
+TRUNK_PARASITICS ?= $(if $(filter route final eco,$(TRUNK_STAGE)),extract,placement)
+trunk: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
+	TRUNK_STAGE=$(TRUNK_STAGE) TRUNK_PARASITICS=$(TRUNK_PARASITICS) \
+		$(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.log scripts/trunk_report.tcl > /dev/null \
+		|| { sed -n '/^Clock trunk/,$$p' $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.rpt; exit 1; }
+	cat $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.rpt
+
+# the flow of every landing: through detailed routing, then the flow's own check
+ci-flow: $(FLOW_BUILD)/route/tdmap.odb
+	python3 scripts/check_route.py $(FLOW_BUILD)/route signoff/pending
 
 # the DEF of each stage is written beside its database
 $(FLOW_BUILD)/%/tdmap.def: $(FLOW_BUILD)/%/tdmap.odb ;

@@ -7,6 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # scan flops
 swap_scan_flops $build/place/scan_excluded.txt
+join_gate_test_enables
 
 # trunk end
 # The four regional gates and their enable registers sit together on the
@@ -25,12 +26,35 @@ proc row_at {block y} {
     error "place: no row at y $y"
 }
 
+# The cell goes to the first free sites at or east of x, clear of the taps
+# and of cells fixed earlier in the row.
 proc place_in_row {inst row x} {
+    set block [ord::get_db_block]
     set origin [lindex [$row getOrigin] 0]
     set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set row_box [$row getBBox]
+    set taken {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$other getBBox]
+        if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
+        lappend taken [list [$box xMin] [$box xMax]]
+    }
     set x [expr {$origin + (($x - $origin) / $site) * $site}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span $taken {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set x [expr {$origin + (($high - $origin + $site - 1) / $site) * $site}]
+                set moved 1
+            }
+        }
+    }
     $inst setOrient [$row getOrient]
-    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setLocation $x [$row_box yMin]
     $inst setPlacementStatus FIRM
 }
 

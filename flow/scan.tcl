@@ -56,17 +56,47 @@ proc swap_scan_flops {report} {
     puts "scan: $swapped flops swapped to scan flops, [llength $excluded] left out (see $report)"
 }
 
-# branch of a scan flop, by the cell that drives its clock
+# branch of a scan flop, by the mux or regional gate at the root of its clock;
+# gates that synthesis inferred on register enables are passed through
 proc scan_branch {inst} {
     set net [scan_net_of $inst CLK]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set driver [string map {\\ {}} [[$iterm getInst] getName]]
+        set driver_inst [$iterm getInst]
+        set driver [string map {\\ {}} [$driver_inst getName]]
         if {[regexp {u_clocks\.u_mux_(core|cfg)\.} $driver -> branch]} { return $branch }
         if {[regexp {u_clocks\.u_cg_(\w+)\.} $driver -> branch]} { return $branch }
+        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+            return [scan_branch $driver_inst]
+        }
         return "other:$driver"
     }
     return "other:undriven"
+}
+
+# Synthesis ties the test enable of every gate it infers low. Each one is
+# joined to scan_en here, so that scan shift clocks every flop.
+proc join_gate_test_enables {} {
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        if {[$test_enable getNet] eq $scan_enable} continue
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr joined
+    }
+    set left [llength [lmap inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm SE] getNet] eq $scan_enable} continue
+        set inst
+    }]]
+    if {$left != 0} {
+        error "scan: $left clock gates keep a test enable apart from scan_en"
+    }
+    puts "scan: $joined inferred clock gates joined to scan_en"
 }
 
 # flops in a serpentine over bands of the die, so that each chain stays local

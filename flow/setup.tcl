@@ -9,15 +9,27 @@ foreach flavour $vt_flavours {
 foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
 }
-set lib_dir $platform_dir/lib/NLDM
-foreach flavour $lib_flavours {
-    foreach group {AO_ INVBUF_ OA_ SIMPLE_} date {211120 220122 211120 211120} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}${flavour}_SS_nldm_$date.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# Stages from the clock tree on set timing_corners to {slow fast} before
+# sourcing this file. The macros have one typical view, read at both corners.
+if {![info exists timing_corners]} {
+    set timing_corners slow
 }
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach corner $timing_corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour $lib_flavours {
+        foreach group {AO_ INVBUF_ OA_ SIMPLE_} date {211120 220122 211120 211120} {
+            read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}${flavour}_${process}_nldm_$date.lib.gz
+        }
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+        read_liberty {*}$corner_option $lib_dir/$master.lib
+    }
 }
 
 # The same cells as in synthesis stay out of repair: no flop changes its
@@ -29,10 +41,14 @@ proc open_stage {stage} {
     read_db $build/$stage/tdmap.odb
 }
 
-proc read_constraints {} {
-    global platform_dir
-    read_sdc constraints/tdmap_func.sdc
+proc read_constraints {{sdc constraints/tdmap_func.sdc}} {
+    global platform_dir clock_wire_layer
+    read_sdc $sdc
     source $platform_dir/setRC.tcl
+
+    # The platform's clock wire estimate (51 ohm/um) is well above that of M5,
+    # where the tree is routed, and would make the tree too deep.
+    set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc save_stage {stage} {
@@ -40,4 +56,32 @@ proc save_stage {stage} {
     file mkdir $build/$stage
     write_db $build/$stage/tdmap.odb
     write_def $build/$stage/tdmap.def
+}
+
+# timing reports of a stage at each corner, with a summary line in the log
+proc report_stage {stage} {
+    global build timing_corners
+    file mkdir $build/$stage
+    foreach corner $timing_corners {
+        report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 > $build/$stage/setup_$corner.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+            -digits 1 > $build/$stage/hold_$corner.rpt
+        set setup [sta::worst_slack -corner $corner -max]
+        set hold [sta::worst_slack -corner $corner -min]
+        puts [format "%s: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $stage $corner $setup $hold]
+    }
+    report_tns -digits 1
+    report_tns -min -digits 1
+    report_clock_latency -digits 1 > $build/$stage/latency.rpt
+    report_design_area
+}
+
+# late rising clock arrival at a pin, slow corner
+proc clock_pin_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return $late
 }

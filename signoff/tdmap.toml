@@ -26,7 +26,7 @@ sdc = ["constraints/tdmap_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop but the reset synchronizers and first synchronizer stages for its scan twin and chains them, and each chain output passes an AND with test_mode"
+reason = "the layout flow swaps every flop but the reset synchronizers and first synchronizer stages for its scan twin and chains them, each chain output passes an AND with test_mode, and the test enable of every clock gate that synthesis inferred, tied low in the synthesized netlist, is joined to scan_en"
 
 # resets
 [[crossing]]

@@ -1,0 +1,28 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+open_stage shift_hold
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# global route
+# M2 carries the rails' pin access and the cell pins, so it keeps more in hand.
+foreach layer {M2 M3 M4 M5 M6 M7} adjustment $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/grt/congestion.rpt -verbose
+
+# repair on routed wires
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage grt
+save_stage grt

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Judge a routed stage: python3 scripts/check_route.py STAGE_DIR [PENDING]."""
+import pathlib
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def main(stage, pending_path="signoff/pending"):
+    stage = pathlib.Path(stage)
+    pending = pending_keys(pathlib.Path(pending_path))
+    failures = []
+
+    figures = {}
+    for line in (stage / "checks.txt").read_text().splitlines():
+        name, value = line.split()
+        figures[name] = float(value)
+    needed = ["unrouted_nets", "unconnected_supply_pins", "misplaced_macros", "wiring_faults",
+              "setup_slack_slow", "hold_slack_slow", "setup_slack_fast", "hold_slack_fast"]
+    for name in needed:
+        if name not in figures:
+            failures.append(f"{name}: missing from checks.txt")
+    for name in ["unrouted_nets", "unconnected_supply_pins", "misplaced_macros", "wiring_faults"]:
+        if figures.get(name, 0) > 0:
+            failures.append(f"{name}: {figures[name]:.0f}")
+
+    # negative slack stands only where signoff/pending lists it
+    for kind in ["setup", "hold"]:
+        for corner in ["slow", "fast"]:
+            slack = figures.get(f"{kind}_slack_{corner}", 0.0)
+            if slack < 0 and f"tdmap:slack:{kind}/func/{corner}" not in pending:
+                failures.append(f"{kind} slack at {corner}: {slack:.1f} ps, not in {pending_path}")
+
+    # unconstrained endpoints and constraints that match nothing
+    setup_text = (stage / "check_setup.txt").read_text()
+    unconstrained = re.search(r"(\d+) unconstrained endpoints?", setup_text)
+    if unconstrained and int(unconstrained.group(1)) > 0:
+        failures.append(f"{unconstrained.group(1)} unconstrained endpoints")
+    log = (stage / f"{stage.name}.log").read_text(errors="replace")
+    for line in log.splitlines():
+        if re.search(r"STA-\d+\].*(matches nothing|not found|no (ports|pins|cells|nets|clocks) match)", line):
+            failures.append(f"constraint matches nothing: {line.strip()}")
+
+    # router DRC
+    drc = stage / "drc_check.rpt"
+    if not drc.exists():
+        failures.append("drc_check.rpt missing")
+    else:
+        markers = len(re.findall(r"violation type", drc.read_text(), re.I))
+        if markers and "tdmap:routing:router_violations" not in pending:
+            failures.append(f"{markers} router DRC violations")
+
+    for failure in failures:
+        print(f"FLOW FAIL {failure}")
+    if failures:
+        return 1
+    print(f"FLOW PASS {stage}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(*sys.argv[1:]))
