@@ -9,6 +9,7 @@ module tdmap_tb;
   localparam int MAX_ERRORS = 20;
   localparam int CFG_TIMEOUT = 4000;
   localparam int WAIT_TIMEOUT = 60000;
+  localparam int CORE_RESET_CFG_EDGES = 3;
 
   // register map
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -851,7 +852,8 @@ module tdmap_tb;
     error_unknown = '0;
   endtask
 
-  // resets, each asserted between edges and held for exactly the given rising edges
+  // resets, each asserted between edges and released right after its last counted rising edge;
+  // core_rst_n also spans CORE_RESET_CFG_EDGES of cfg_clk
   task automatic core_reset_edges(input int edges, input bit random_inputs, input int first_symbol = -1,
                                   input realtime lead = 0.2);
     #(lead);
@@ -860,10 +862,15 @@ module tdmap_tb;
     if (first_symbol >= 0)
       det_queue.push_back(first_symbol);
     core_inputs_random = random_inputs;
-    repeat (edges - 1) @(posedge core_clk);
-    core_inputs_random = 1'b0;
-    @(posedge core_clk);
-    #(core_period * 0.15);
+    fork
+      begin
+        repeat (edges - 1) @(posedge core_clk);
+        core_inputs_random = 1'b0;
+        @(posedge core_clk);
+      end
+      repeat (CORE_RESET_CFG_EDGES) @(posedge cfg_clk);
+    join
+    #0.1;
     core_rst_n = 1'b1;
     expected_error |= CORE_RESET;
   endtask

@@ -60,7 +60,8 @@ module tdmap_xcheck_tb;
     .cfg_irq(cfg_irq)
   );
 
-  // a run with fewer edges shows that the check catches a short reset
+  // +reset_edges=0 applies no reset, which the check must catch; one edge already suffices
+  // because the synchronizers hold their output low for two more edges
   int reset_edges = MIN_RESET_EDGES;
   int unknown_count = 0;
   bit core_checked = 1'b0;
@@ -79,10 +80,14 @@ module tdmap_xcheck_tb;
   end
 
   // resets from power-on, each for its own count of rising edges
+  // core_rst_n also spans three cfg_clk edges at its minimum length
   initial begin
     if (reset_edges > 0) begin
       core_rst_n = 1'b0;
-      repeat (reset_edges) @(posedge core_clk);
+      fork
+        repeat (reset_edges) @(posedge core_clk);
+        repeat (reset_edges < 3 ? reset_edges : 3) @(posedge cfg_clk);
+      join
       #0.1;
       core_rst_n = 1'b1;
     end
