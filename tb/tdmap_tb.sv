@@ -386,6 +386,7 @@ module tdmap_tb;
   bit previous_stalled = 1'b0;
   logic [482:0] previous_beat;
   bit scan_reported = 1'b0;
+  int in_reset_edges = 0;
 
   task automatic core_reset_state();
     det_queue.delete();
@@ -595,8 +596,14 @@ module tdmap_tb;
         fail("det_ready is not 0 during core reset");
       if (dec_valid !== 1'b0)
         fail("dec_valid is not 0 during core reset");
+
+      // dec_data may hold until the first edge in reset
+      if (in_reset_edges > 0 && (dec_data !== '0 || dec_first !== 1'b0 || dec_last !== 1'b0 || dec_half !== 1'b0))
+        fail("decoder data or sideband not 0 after the first edge of core reset");
+      in_reset_edges++;
       previous_stalled = 1'b0;
     end else begin
+      in_reset_edges = 0;
       if (dec_valid === 1'b1 && dec_ready === 1'b1)
         check_beat();
       if (det_valid === 1'b1 && det_ready === 1'b1)
