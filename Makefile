@@ -139,7 +139,7 @@ check: $(FLOW_BUILD)/place/tdmap.odb
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan/tdmap.def $(FLOW_BUILD)/place/tdmap.def $(FLOW_BUILD)/place/scan_chains.txt
 
 early: $(FLOW_BUILD)/place/tdmap.odb
-	signoff run signoff/tdmap.toml --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
+	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
 
 picture: $(FLOW_BUILD)/place/tdmap.odb
 	PICTURE_DEF=$(FLOW_BUILD)/place/tdmap.def PICTURE_PNG=runs/tdmap_placed.png PICTURE_WIDTH=640 \

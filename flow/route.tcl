@@ -29,12 +29,12 @@ foreach inst [$block getInsts] {
     }
 }
 set misplaced_macros 0
-set core [$block getCoreArea]
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         incr misplaced_macros
     }
 }

@@ -59,4 +59,4 @@ set hold_margin 10
 
 # routing
 set layer_adjustments {0.5 0.3 0.3 0.2 0.2 0.2}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

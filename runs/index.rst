@@ -32,3 +32,27 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      - 0.098 (global placement)
      - not run
      - 54,729
+   * - `Clock gating in synthesis <clock-gating-synthesis.rst>`_
+     - detailed placement
+     - -138.7
+     - -46,321
+     - -7.1
+     - 0.100 (global placement)
+     - not run
+     - 46,362
+   * - `Clock tree <clock-tree.rst>`_
+     - clock tree and repair
+     - -8.3
+     - -719.3
+     - 9.5 (fast)
+     -
+     - not run
+     - 49,443
+   * - `First route <first-route.rst>`_
+     - detailed route and fill
+     - 25.5 (slow), 158.4 (fast)
+     - 0
+     - 11.5 (slow), 7.2 (fast)
+     - 53 edges over adjusted capacity, none over tracks
+     - 0
+     - 49,985

@@ -1,10 +1,14 @@
 include = "signoff/tdmap.limits.toml"
 design = "design.json"
 
+# the flow's build folder, as make's FLOW_BUILD: -D build=FOLDER
+[vars]
+build = "build/tdmap"
+
 [files]
-synth = "build/tdmap/synth/tdmap.v"
-def = "build/tdmap/final/tdmap.def"
-gds = "build/tdmap/final/tdmap.gds"
+synth = "$build/synth/tdmap.v"
+def = "$build/final/tdmap.def"
+gds = "$build/final/tdmap.gds"
 
 [[macro]]
 name = "fakeram_256x128"
