@@ -141,8 +141,9 @@ check: $(FLOW_BUILD)/place/tdmap.odb
 early: $(FLOW_BUILD)/place/tdmap.odb
 	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
 
-picture: $(FLOW_BUILD)/place/tdmap.odb
-	PICTURE_DEF=$(FLOW_BUILD)/place/tdmap.def PICTURE_PNG=runs/tdmap_placed.png PICTURE_WIDTH=640 \
+PICTURE_STAGE ?= route
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
+	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.def PICTURE_PNG=runs/tdmap_$(PICTURE_STAGE).png PICTURE_WIDTH=640 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
 
 clean:
