@@ -156,7 +156,7 @@ module tdmap_tb;
     return seed == 0 ? 32'd1 : seed;
   endfunction
 
-  // next generator state and the beat drawn on the way, {state, beat}
+  // next generator state and the beat drawn on the way, as {state, beat}
   function automatic logic [559:0] make_beat(input logic [31:0] state);
     logic [527:0] beat;
     logic [31:0] low;
@@ -345,7 +345,6 @@ module tdmap_tb;
   int det_raw_left = 0;
   bit det_raw_active = 1'b0;
   int det_stall_percent = 0;
-  bit det_hold = 1'b0;
   int det_hold_symbol = -1;
   int det_hold_beat = 0;
   int det_hold_cycles = 0;
@@ -355,7 +354,6 @@ module tdmap_tb;
 
   // symbol progress, by record
   bit started [MAX_SYMBOLS];
-  bit input_done [MAX_SYMBOLS];
   bit output_done [MAX_SYMBOLS];
   int beats_taken [MAX_SYMBOLS];
   longint done_cycle [MAX_SYMBOLS];
@@ -371,10 +369,8 @@ module tdmap_tb;
   int expect_queue [$];
   int expect_symbol = -1;
   int expect_beat = 0;
-  int expect_offset = 0;
   bit mismatch_reported = 1'b0;
   int dec_stall_percent = 0;
-  bit dec_hold = 1'b0;
   int dec_hold_symbol = -1;
   int dec_hold_beat = 0;
   int dec_hold_cycles = 0;
@@ -503,7 +499,6 @@ module tdmap_tb;
         det_hold_symbol = -1;
       end
       if (det_beat == sym_beats_in(det_symbol)) begin
-        input_done[det_symbol] = 1'b1;
         det_last_cycle = core_cycle;
         det_symbol = -1;
         in_symbol = -1;
@@ -543,7 +538,7 @@ module tdmap_tb;
       det_current = draw_wide();
       det_current_first = 1'b0;
     end
-    offer = (det_symbol >= 0 || det_raw_active) && !det_hold && det_hold_count == 0
+    offer = (det_symbol >= 0 || det_raw_active) && det_hold_count == 0
             && !det_stalled();
     if (det_hold_count > 0)
       det_hold_count--;
@@ -585,7 +580,7 @@ module tdmap_tb;
     if (core_inputs_random)
       dec_ready <= draw() % 2;
     else
-      dec_ready <= ready && !dec_hold;
+      dec_ready <= ready;
   endtask
 
   // core domain monitor and drivers
@@ -669,7 +664,7 @@ module tdmap_tb;
     end
   endtask
 
-  // one four-phase access, driven and sampled at the falling edge; now starts it at once
+  // one four-phase access, driven and sampled at the falling edge, at once when now is set
   task automatic cfg_access(input bit we, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit now = 1'b0);
     int waited;
@@ -822,7 +817,7 @@ module tdmap_tb;
       expected_error |= CFG_INVALID;
   endtask
 
-  // software sequence for a new mask: ENABLE clear, input idle, rewrite, ENABLE set
+  // software sequence for a new mask (clear ENABLE, wait for input idle, rewrite, set ENABLE)
   task automatic reconfigure(input int mask, input logic [31:0] ru_cfg);
     reg_write(ADDR_CTRL, 32'h0);
     wait_status(1);
@@ -833,7 +828,7 @@ module tdmap_tb;
     reg_write(ADDR_CTRL, 32'h1);
   endtask
 
-  // symbols back to back; each RU_CFG write lands while the previous symbol is in
+  // symbols back to back, each RU_CFG write landing while the previous symbol is in
   task automatic run_series(input int first, input int last, input bit wait_last = 1'b1);
     for (int s = first; s <= last; s++) begin
       if (sym_mask(s) != applied_mask)
@@ -859,8 +854,8 @@ module tdmap_tb;
     error_unknown = '0;
   endtask
 
-  // resets, each asserted between edges and released right after its last counted rising edge;
-  // core_rst_n also spans CORE_RESET_CFG_EDGES of cfg_clk
+  // resets are asserted between edges and released right after the last rising edge they must
+  // cover, which for core_rst_n includes CORE_RESET_CFG_EDGES of cfg_clk
   task automatic core_reset_edges(input int edges, input bit random_inputs, input int first_symbol = -1,
                                   input realtime lead = 0.2);
     #(lead);
@@ -904,7 +899,7 @@ module tdmap_tb;
       core_reset_edges(edges, random_inputs, -1, 0.01);
       cfg_reset_edges(edges, random_inputs, 0.01);
     join
-    // with both in reset the core leaves first, and whether CORE_RESET survives the cfg reset is open
+    // the core leaves reset first, and the interface leaves open whether CORE_RESET survives the cfg reset
     error_unknown = CORE_RESET;
   endtask
 
@@ -1141,7 +1136,7 @@ module tdmap_tb;
     reg_expect(ADDR_RU_CFG, RU_CFG_RESET, 32'hF7, "(RU_CFG after power-on)");
     reconfigure(0, sym_ru_cfg(0));
 
-    // core reset alone in mid-traffic; an access to a core register waits through it
+    // core reset alone in mid-traffic, with an access to a core register waiting through it
     run_series(0, 1, 1'b0);
     wait_beat(1, 300);
     release_time = 0;
@@ -1163,7 +1158,7 @@ module tdmap_tb;
     check_error("core reset in traffic");
     clear_error();
 
-    // cfg reset alone in mid-traffic; symbols keep flowing
+    // cfg reset alone in mid-traffic, while symbols keep flowing
     reg_write(ADDR_IRQ_ENABLE, 32'h3F);
     run_series(3, 4, 1'b0);
     wait_beat(3, 200);
@@ -1251,7 +1246,7 @@ module tdmap_tb;
     logic [31:0] valid [9] = '{32'h10, 32'h21, 32'h42, 32'h83, 32'h14, 32'h25, 32'h35, 32'hC5, 32'hF5};
     power_on(16, 1'b0);
 
-    // reset values; CORE_RESET from power-on has arrived before the cfg reset
+    // reset values after a cfg reset alone, so that ERROR is known
     cfg_wait(30);
     cfg_reset_edges(8, 1'b0);
     reg_expect(ADDR_ID, ID_VALUE, '1, "(ID)");
@@ -1339,7 +1334,6 @@ module tdmap_tb;
   initial begin
     for (int s = 0; s < MAX_SYMBOLS; s++) begin
       started[s] = 1'b0;
-      input_done[s] = 1'b0;
       output_done[s] = 1'b0;
       beats_taken[s] = 0;
     end
