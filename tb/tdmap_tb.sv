@@ -1212,6 +1212,27 @@ module tdmap_tb;
         fail($sformatf("mask word %0d is %08h after a cancelled write", at, data));
       reg_write(ADDR_MASK + at, old_value);
     end
+    // an error event cut by either reset must not swallow the next one
+    for (int at = 0; at <= length + 4; at++) begin
+      access_with_cfg_reset(1'b1, ADDR_RU_CFG, 32'h06, at, acked);
+      write_ru_cfg(32'h07);
+      check_error($sformatf("event after a cfg reset in cycle %0d", at));
+      clear_error();
+    end
+    for (int at = 0; at < 12; at++) begin
+      fork
+        write_ru_cfg(32'h06);
+        begin
+          cfg_wait(at / 2);
+          #(at % 2 * 2.5);
+          core_reset_edges(8, 1'b0);
+        end
+      join
+      write_ru_cfg(32'h07);
+      check_error($sformatf("event after a core reset at step %0d", at));
+      clear_error();
+    end
+
     if (applied_ru_cfg != sym_ru_cfg(7))
       write_ru_cfg(sym_ru_cfg(7));
     reg_write(ADDR_CTRL, 32'h1);
