@@ -153,8 +153,9 @@ Pins
 Both handshake ports transfer a beat on every rising ``core_clk`` edge at which valid
 and ready are both 1. ``det_data`` and ``det_first`` are sampled only with
 ``det_valid``. The block drives ``dec_data`` and the three sideband bits only while
-``dec_valid`` is 1; they are 0 otherwise, except that ``dec_data`` clears only at the
-first ``core_clk`` edge of a core reset while ``dec_valid`` falls at once. Once ``dec_valid`` is 1 it stays 1, with
+``dec_valid`` is 1; they are 0 otherwise, except that ``dec_data`` and the sideband
+bits clear only at the third ``core_clk`` edge of a core reset while ``dec_valid`` falls
+at once. Once ``dec_valid`` is 1 it stays 1, with
 data unchanged, until the beat is taken. ``det_valid`` may fall without a transfer.
 
 Detector beat
@@ -412,8 +413,11 @@ Framing
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer
-of its own clock.
+Each reset acts at the pins at once: ``det_ready`` and ``dec_valid`` fall with
+``core_rst_n``, and ``cfg_ack`` and ``cfg_irq`` with ``cfg_rst_n``, whatever the clocks
+do. Inside, each reset passes a two-stage synchronizer of its own clock, so the control
+registers are cleared from the third rising edge of the reset and run again from the
+third rising edge after release.
 
 .. list-table::
    :header-rows: 1

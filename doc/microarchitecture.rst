@@ -54,7 +54,7 @@ Units and clocks
      - ``cfg_clk``
 
 Control registers take a synchronous reset from their domain's synchronizer output,
-which is asserted asynchronously. Datapath registers have no reset. The clock gate
+which samples the pin like any other asynchronous input. Datapath registers have no reset. The clock gate
 enables reset to 1.
 
 Per-symbol configuration

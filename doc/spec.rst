@@ -537,12 +537,14 @@ Test
 Resets
 ------
 
-Both resets assert asynchronously through their synchronizer's clear and release two
-edges after the pin rises. Control registers take the synchronizer output as a
-synchronous reset. Datapath registers, the banks and the mask are not reset.
-``det_ready`` and ``dec_valid`` are the output of the port register ANDed with the core
-synchronizer output, and ``cfg_ack`` with the ``cfg_clk`` one, so each is 0 from the
-assertion of its domain's reset. In ``test_mode`` the resets come from the pins.
+Each reset pin is sampled by a two-stage synchronizer of its own clock, which asserts
+and releases the domain's reset two edges after the pin. No ASAP7 scan flop has an
+asynchronous clear, so control registers take the synchronizer output as a synchronous
+reset, and a clear on the synchronizer itself would carry the raw pin into every control
+register. Datapath registers, the banks and the mask are not reset. ``det_ready`` and
+``dec_valid`` are ANDed with the core reset pin and its synchronizer output, and
+``cfg_ack`` and ``cfg_irq`` with the cfg ones, so each is 0 from the assertion of its
+domain's reset. In ``test_mode`` the resets come from the pins.
 
 .. list-table::
    :header-rows: 1

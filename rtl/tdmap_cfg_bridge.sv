@@ -127,7 +127,6 @@ module tdmap_cfg_bridge (
     .WIDTH(1)
   ) u_sync_ack (
     .clk(cfg_clk),
-    .clear_n(1'b1),
     .d(ack_q),
     .q(ack_seen)
   );
@@ -136,7 +135,6 @@ module tdmap_cfg_bridge (
     .WIDTH(1)
   ) u_sync_idle (
     .clk(cfg_clk),
-    .clear_n(1'b1),
     .d(core_idle),
     .q(core_idle_seen)
   );
@@ -145,7 +143,6 @@ module tdmap_cfg_bridge (
     .WIDTH(1)
   ) u_sync_event_req (
     .clk(cfg_clk),
-    .clear_n(1'b1),
     .d(event_req_q),
     .q(event_req_seen)
   );
@@ -155,7 +152,6 @@ module tdmap_cfg_bridge (
     .WIDTH(1)
   ) u_sync_req (
     .clk(core_clk),
-    .clear_n(1'b1),
     .d(req_q),
     .q(req_seen)
   );
@@ -164,7 +160,6 @@ module tdmap_cfg_bridge (
     .WIDTH(1)
   ) u_sync_cfg_reset (
     .clk(core_clk),
-    .clear_n(1'b1),
     .d(cfg_rst_n),
     .q(cfg_running)
   );
@@ -173,7 +168,6 @@ module tdmap_cfg_bridge (
     .WIDTH(1)
   ) u_sync_event_ack (
     .clk(core_clk),
-    .clear_n(1'b1),
     .d(event_ack_q),
     .q(event_ack_seen)
   );

@@ -7,12 +7,14 @@ module tdmap_rst_sync (
 
   logic released;
 
+  // The pin is sampled like any other asynchronous input, because no scan flop has an
+  // asynchronous clear and the control registers take this reset synchronously. The
+  // ports that must stop at once are gated by the pin itself.
   tdmap_sync #(
     .WIDTH(1)
   ) u_sync (
     .clk(clk),
-    .clear_n(arst_n),
-    .d(1'b1),
+    .d(arst_n),
     .q(released)
   );
 

@@ -48,8 +48,8 @@ reason = "scan shift takes both resets straight from the pins, which the tester 
 # register bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req_q", "u_bridge.ack_q", "u_bridge.event_req_q", "u_bridge.event_ack_q", "cfg_rst_sync_n"]
-reason = "four-phase request and acknowledge of the register bridge and its event handshake, and the cfg reset seen by the core side"
+from = ["u_bridge.req_q", "u_bridge.ack_q", "u_bridge.event_req_q", "u_bridge.event_ack_q", "u_bridge.core_idle", "u_cfg_rst.u_sync.stage_q[1]"]
+reason = "four-phase request and acknowledge of the register bridge and its event handshake, the core side's registered idle flag, and the synchronized cfg reset, which the core side samples to cancel a waiting access"
 
 [[crossing]]
 scheme = "qualified"
