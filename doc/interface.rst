@@ -443,4 +443,6 @@ During either reset the port of that domain takes no transfer. The mask contents
 survive both resets. The ``cfg_clk`` edges of ``core_rst_n`` let the register port's
 side of an error event in flight see the core side withdraw it, so that no stale
 acknowledge ends the next event. The first access after a reset may come in the first cycle after
-release.
+release. An error event that is in flight when ``cfg_rst_n`` is asserted is
+lost, so after both resets overlap ``ERROR.CORE_RESET`` may read 0 or 1; software
+clears ``ERROR`` after a reset in either case.
