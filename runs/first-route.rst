@@ -91,3 +91,23 @@ Not checked
 The GDS was not run through the DRC or LVS decks, and its pin shapes lie on
 datatype 251 (the platform's layer map), not on 16. No equivalence check was
 run. The ECO stage was written but not run.
+
+Sign-off timing
+---------------
+
+``signoff run --only slack,electrical,clocks`` on the final DEF (out folder
+build/flow2/so_timing) passed setup and hold in mode ``func`` at SS, TT and
+FF, and failed these items:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.20356 ns (at least 0), u_cfg_rst.u_sync.stage_q[1]$_DFF_PN0_/QN to u_bridge.u_sync_cfg_reset.stage_q[0]$_DFF_P_/D; 32 of 90876 endpoints miss
+   fail output_hold/shift/SS: -0.05054 ns (at least 0), u_cfg_rst.u_sync.stage_q[1]$_DFF_PN0_/QN to cfg_ack
+   fail slew/func/SS: 30 pins over; worst load_slew111887/A 0.3736 ns (at most 0.32)
+   fail port_buffers: 64 ports meet logic with no buffer or pad between: cfg_ack, cfg_addr[0], ...
+
+The shift hold misses all start at the ``cfg_clk`` reset synchronizer, whose
+tree ends about 250 ps before the core tree when ``scan_clk`` runs both. The
+fix is to bring the ``cfg_clk`` tree level with the core tree, or to repair
+shift hold with sign-off's case analysis on ``scan_en`` for these paths. The
+clocks group had not reported when this record was written.
