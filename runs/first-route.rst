@@ -109,5 +109,8 @@ FF, and failed these items:
 The shift hold misses all start at the ``cfg_clk`` reset synchronizer, whose
 tree ends about 250 ps before the core tree when ``scan_clk`` runs both. The
 fix is to bring the ``cfg_clk`` tree level with the core tree, or to repair
-shift hold with sign-off's case analysis on ``scan_en`` for these paths. The
-clocks group had not reported when this record was written.
+shift hold with sign-off's case analysis on ``scan_en`` for these paths. Sign-off's
+figures were a worst setup slack of 21.6 ps and a worst hold slack of
+-203.6 ps (the shift misses above). The clocks group had run 34 minutes, its
+two timing sessions 20 minutes on one thread each, when the run was stopped
+by hand, so clock slew and port skew are unchecked.
