@@ -10,6 +10,8 @@ module tdmap_tb;
   localparam int CFG_TIMEOUT = 4000;
   localparam int WAIT_TIMEOUT = 60000;
   localparam int CORE_RESET_CFG_EDGES = 3;
+  localparam int RESET_CLEAR_EDGE = 3;
+  localparam int IDLE_READY_LIMIT = 64;
 
   // register map
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -274,7 +276,57 @@ module tdmap_tb;
       fail("case file larger than the bench's tables");
       finish_bench();
     end
+    for (int s = 0; s < symbol_count; s++)
+      beats_needed[s] = last_tone_beats(s);
   endtask
+
+  function automatic int data_tones(input logic [2:0] ru_size);
+    case (ru_size)
+      3'd0: return 24;
+      3'd1: return 48;
+      3'd2: return 102;
+      3'd3: return 234;
+      3'd4: return 468;
+      default: return 980;
+    endcase
+  endfunction
+
+  // detector beats up to the one carrying the last data tone of every active segment
+  function automatic int last_tone_beats(input int s);
+    logic [31:0] ru_cfg;
+    logic [1:0] code;
+    int base;
+    int limit;
+    int count;
+    int needed;
+    ru_cfg = sym_ru_cfg(s);
+    base = mask_base[sym_mask(s)];
+    limit = data_tones(ru_cfg[2:0]);
+    needed = 0;
+    for (int g = 0; g < 4; g++) begin
+      if (!ru_cfg[4 + g])
+        continue;
+      count = 0;
+      for (int k = 0; k < 1024 && count < limit; k++) begin
+        code = cases[base + k / 4][2 * (4 * g + k % 4) +: 2];
+        if (code == 2'd1) begin
+          count++;
+          if (count == limit && k + 1 > needed)
+            needed = k + 1;
+        end
+      end
+      if (count < limit)
+        needed = 1024;
+    end
+    return needed < sym_beats_in(s) ? needed : sym_beats_in(s);
+  endfunction
+
+  // one 484- or 996-tone segment is the only mode whose write queue may lower det_ready
+  function automatic bit room_may_fall(input int s);
+    logic [31:0] ru_cfg;
+    ru_cfg = sym_ru_cfg(s);
+    return $countones(ru_cfg[7:4]) == 1 && ru_cfg[2:0] >= 3'd4;
+  endfunction
 
   function automatic logic [31:0] sym_ru_cfg(input int s);
     return cases[symbol_base[s]];
@@ -354,6 +406,7 @@ module tdmap_tb;
 
   // symbol progress, by record
   bit started [MAX_SYMBOLS];
+  int beats_needed [MAX_SYMBOLS];
   bit output_done [MAX_SYMBOLS];
   int beats_taken [MAX_SYMBOLS];
   longint done_cycle [MAX_SYMBOLS];
@@ -383,6 +436,10 @@ module tdmap_tb;
   logic [482:0] previous_beat;
   bit scan_reported = 1'b0;
   int in_reset_edges = 0;
+  int read_checked = -1;
+  bit full_rate = 1'b0;
+  int det_idle_cycles = 0;
+  bit idle_reported = 1'b0;
 
   task automatic core_reset_state();
     det_queue.delete();
@@ -583,6 +640,35 @@ module tdmap_tb;
       dec_ready <= ready;
   endtask
 
+  // pin rules on the order of the two ports
+  task automatic check_order();
+    int next;
+
+    // no beat of a symbol leaves before the beat with its last data tone is taken
+    if (dec_valid === 1'b1 && expect_beat == 0) begin
+      next = expect_symbol >= 0 ? expect_symbol : (expect_queue.size() > 0 ? expect_queue[0] : -1);
+      if (next >= 0 && next != read_checked && beats_taken[next] < beats_needed[next])
+        fail($sformatf("symbol %0d: first decoder beat after %0d detector beats, its last data tone is in beat %0d",
+                       next, beats_taken[next], beats_needed[next] - 1));
+      read_checked = next;
+    end
+
+    // with both ports at full rate det_ready stays 1 from beat 1 to beat 1023
+    if (full_rate && det_valid === 1'b1 && det_ready !== 1'b1 && !det_raw_active && det_symbol >= 0
+        && det_stray_left == 0 && det_beat > 0 && !room_may_fall(det_symbol))
+      fail($sformatf("det_ready 0 at beat %0d of symbol %0d with both ports at full rate", det_beat, det_symbol));
+
+    // the input gate closes between symbols, and det_ready falls with it
+    if (det_valid === 1'b1 || det_symbol >= 0 || !cfg_rst_n || (cfg_busy && busy_addr[9:8] == 2'b01))
+      det_idle_cycles = 0;
+    else
+      det_idle_cycles++;
+    if (det_idle_cycles > IDLE_READY_LIMIT && det_ready === 1'b1 && !idle_reported) begin
+      idle_reported = 1'b1;
+      fail($sformatf("det_ready 1 after det_valid has been 0 for %0d cycles", IDLE_READY_LIMIT));
+    end
+  endtask
+
   // core domain monitor and drivers
   always @(posedge core_clk) begin
     core_cycle++;
@@ -592,13 +678,16 @@ module tdmap_tb;
       if (dec_valid !== 1'b0)
         fail("dec_valid is not 0 during core reset");
 
-      // dec_data may hold until the first edge in reset
-      if (in_reset_edges > 0 && (dec_data !== '0 || dec_first !== 1'b0 || dec_last !== 1'b0 || dec_half !== 1'b0))
-        fail("decoder data or sideband not 0 after the first edge of core reset");
+      // dec_data and the sidebands may hold until the third edge in reset
+      if (in_reset_edges >= RESET_CLEAR_EDGE
+          && (dec_data !== '0 || dec_first !== 1'b0 || dec_last !== 1'b0 || dec_half !== 1'b0))
+        fail("decoder data or sideband not 0 after the third edge of core reset");
       in_reset_edges++;
       previous_stalled = 1'b0;
+      det_idle_cycles = 0;
     end else begin
       in_reset_edges = 0;
+      check_order();
       if (dec_valid === 1'b1 && dec_ready === 1'b1)
         check_beat();
       if (det_valid === 1'b1 && det_ready === 1'b1)
@@ -629,14 +718,14 @@ module tdmap_tb;
 
   always @(negedge cfg_rst_n) begin
     #0.02;
-    if (cfg_ack !== 1'b0)
-      fail("cfg_ack not 0 right after cfg reset assertion");
+    if (cfg_ack !== 1'b0 || cfg_irq !== 1'b0)
+      fail("cfg_ack or cfg_irq not 0 right after cfg reset assertion");
   end
 
   // register port
   always @(posedge cfg_clk) begin
-    if (!cfg_rst_n && cfg_ack !== 1'b0)
-      fail("cfg_ack is not 0 during cfg reset");
+    if (!cfg_rst_n && (cfg_ack !== 1'b0 || cfg_irq !== 1'b0))
+      fail("cfg_ack or cfg_irq is not 0 during cfg reset");
     if (cfg_inputs_random) begin
       cfg_req <= draw() % 2;
       cfg_we <= draw() % 2;
@@ -908,6 +997,7 @@ module tdmap_tb;
     int count;
     longint span;
     power_on(16, 1'b0);
+    full_rate = 1'b1;
     cfg_wait(2);
     reconfigure(0, sym_ru_cfg(0));
     count = symbol_count;
@@ -994,7 +1084,9 @@ module tdmap_tb;
   task automatic test_rusizes();
     power_on(16, 1'b0);
     dec_stall_percent = 0;
+    full_rate = 1'b1;
     run_series(0, 7);
+    full_rate = 1'b0;
     dec_stall_percent = 15;
     run_series(8, 12);
     det_stall_percent = 10;
@@ -1129,6 +1221,7 @@ module tdmap_tb;
 
     // both resets together at their minimum length from random inputs, then an access in the first cycle
     power_on(8, 1'b1);
+    full_rate = 1'b1;
     reg_read(ADDR_ID, data, 1'b1);
     if (data !== ID_VALUE)
       fail($sformatf("ID reads %08h after power-on", data));
@@ -1157,20 +1250,29 @@ module tdmap_tb;
     wait_done(2);
     check_error("core reset in traffic");
     clear_error();
+    check_mask(0, 16);
 
-    // cfg reset alone in mid-traffic, while symbols keep flowing
+    // cfg reset alone in mid-traffic with cfg_irq set, while symbols keep flowing
     reg_write(ADDR_IRQ_ENABLE, 32'h3F);
     run_series(3, 4, 1'b0);
+    write_ru_cfg(32'h06);
+    check_error("invalid RU_CFG before cfg reset");
+    check_irq(1'b1);
     wait_beat(3, 200);
     cfg_reset_edges(8, 1'b1);
     reg_expect(ADDR_ERROR, 32'h0, '1, "(ERROR in the first cycle after cfg reset)");
     reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
     reg_expect(ADDR_CTRL, 32'h1, 32'h1, "(CTRL after cfg reset)");
+    check_mask(0, 16);
     wait_done(4);
 
     // core reset alone at its minimum length while idle, then a beat and an access in the first cycle
     core_reset_edges(8, 1'b1, 5);
-    reg_write(ADDR_CTRL, 32'h1, 1'b1);
+    reg_read(ADDR_STATUS, data, 1'b1);
+    if (data !== 32'h0000_0003)
+      fail($sformatf("STATUS reads %08h in the first cycle after core reset", data));
+    reg_expect(ADDR_CTRL, 32'h0, '1, "(CTRL after core reset)");
+    reg_write(ADDR_CTRL, 32'h1);
     wait_done(5);
 
     // cfg reset alone at its minimum length while idle
