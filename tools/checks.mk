@@ -1,20 +1,19 @@
-# project checks that sign-off does not make: idle ratio, scan shift, SLVT share
-#
-# make idle-ratio scan-shift scan-shift-cut slvt-share
-# CHECK_STAGE picks the layout (place, cts, final); CHECK_DEF, CHECK_NETLIST,
-# CHECK_SPEF and CHECK_CHAINS override single files.
+# checks that sign-off does not make
 
 CHECK_THREADS ?= 4
 CHECK_CPUS ?= 8-11
-CHECK_STAGE ?= cts
+CHECK_STAGE ?= final
 CHECK_BUILD ?= build/checks/$(CHECK_STAGE)
 CHECK_DEF ?= $(FLOW_BUILD)/$(CHECK_STAGE)/tdmap.def
 CHECK_NETLIST ?= $(CHECK_BUILD)/tdmap.v
-CHECK_SPEF ?=
+
+# Routed stages are extracted in the power session unless a SPEF is given,
+# and earlier ones get estimated parasitics, which marks the figure as an estimate.
+CHECK_SPEF ?= $(if $(filter route final,$(CHECK_STAGE)),extract,)
 CHECK_CORNER ?= TT
 CHECK_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
 CHECK_CUT_CHAIN ?= 7
-CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_AFFINITY = taskset -c $(CHECK_CPUS)
 
 # Cell models for the simulator: the platform gives RVT models only, so LVT
 # and SLVT copies are made at run time by renaming the cells.
@@ -22,7 +21,7 @@ CHECK_CELLS_DIR := build/checks/cells
 CHECK_CELL_FILES := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 CHECK_CELL_MODELS := $(foreach flavour,R L SL,$(foreach file,$(CHECK_CELL_FILES),$(CHECK_CELLS_DIR)/$(file)_$(flavour).v))
 CHECK_MACROS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v
-CHECK_SIM = $(CHECK_PIN) poppy sim -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS)) \
+CHECK_SIM = $(CHECK_AFFINITY) poppy sim -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS)) \
 	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 $(CHECK_CELL_MODELS) &: $(foreach file,$(CHECK_CELL_FILES),$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(file).v)
@@ -40,7 +39,7 @@ check-netlist:
 	@if [ "$(CHECK_NETLIST)" = "$(CHECK_BUILD)/tdmap.v" ] && ! [ $(CHECK_NETLIST) -nt $(CHECK_DEF) ]; then \
 		echo "netlist of $(CHECK_DEF)"; \
 		CHECK_STEP=netlist CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) \
-			$(CHECK_PIN) openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/idle_ratio.tcl \
+			$(CHECK_AFFINITY) openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/idle_ratio.tcl \
 			> $(CHECK_BUILD)/netlist.log 2>&1 || { tail -20 $(CHECK_BUILD)/netlist.log; exit 1; }; \
 	fi
 	@test -f $(CHECK_NETLIST) || { echo "$(CHECK_NETLIST) does not exist"; exit 1; }
@@ -57,7 +56,7 @@ idle-ratio: check-netlist $(CHECK_CELL_MODELS)
 		--run "$(CHECK_SIM) -initreg random:$(CHECK_POWER_SEED) $(CHECK_MACROS) $(CHECK_NETLIST) tb/tdmap_tb.sv tests/power/tdmap_power_tb.sv \
 			--top tdmap_power_tb +test=workload +period_ns=0.694" \
 		--window "--activity {saif} --activity-scope tdmap_power_tb.bench.dut --activity-from {from_ps} +stop_ns={to_ns}" \
-		--power "$(CHECK_PIN) openroad -no_splash -exit -threads $(CHECK_THREADS)"
+		--power "$(CHECK_AFFINITY) openroad -no_splash -exit -threads $(CHECK_THREADS)"
 
 # pattern through every chain at its length
 CHECK_SCAN_RUN = $(CHECK_SIM) $(CHECK_MACROS) {netlist} tests/scan/tdmap_scan_tb.sv --top tdmap_scan_tb +chains={table}
@@ -80,4 +79,6 @@ scan-shift-cut: check-netlist $(CHECK_CELL_MODELS)
 slvt-share:
 	python3 scripts/slvt_share.py $(CHECK_DEF)
 
-.PHONY: check-netlist idle-ratio scan-shift scan-shift-cut slvt-share
+project-checks: slvt-share scan-shift scan-shift-cut idle-ratio
+
+.PHONY: check-netlist idle-ratio scan-shift scan-shift-cut slvt-share project-checks
