@@ -56,3 +56,11 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      - 53 edges over adjusted capacity, none over tracks
      - 0
      - 49,985
+   * - `Project checks <project-checks.rst>`_
+     - first route: idle ratio 2.03%, 16 chains shifted, SLVT 12.7%
+     -
+     -
+     -
+     -
+     -
+     -
