@@ -69,7 +69,7 @@ $(FLOW_BUILD)/place/tdmap.odb: $(STAMPS)/place.sha $(FLOW_BUILD)/pdn/tdmap.odb
 place: $(FLOW_BUILD)/place/tdmap.odb
 
 # clock tree, then timing repair at both corners and shift hold
-CTS_INPUTS := $(FLOW_BUILD)/place/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) constraints/tdmap_shift_flow.sdc $(FLOW_LIBRARY) flow/cts.tcl
+CTS_INPUTS := $(FLOW_BUILD)/place/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) constraints/tdmap_shift_flow.sdc $(FLOW_LIBRARY) flow/cts.tcl flow/scan.tcl
 $(STAMPS)/cts.sha: FORCE
 	$(call stage_hash,$(CTS_INPUTS),$(LAYOUT_TOOL))
 

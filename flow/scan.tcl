@@ -216,3 +216,82 @@ proc stitch_scan_chains {count report} {
     global_connect
     puts "scan: $chain chains stitched (see $report)"
 }
+
+# flops of one chain, from its scan_in port to the gate at its scan_out
+proc scan_chain_flops {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "SI"} continue
+            set next [$iterm getInst]
+        }
+        if {$next eq ""} break
+        lappend flops $next
+        set net [scan_net_of $next QN]
+    }
+    return $flops
+}
+
+# Once the tree stands, each chain is stitched again with the flops of one
+# leaf net next to each other, so that a link between them sees no skew. The
+# leaf nets follow a serpentine over their centres. Chains keep their flops,
+# ports and branch.
+proc restitch_scan_chains {old_report report} {
+    set block [ord::get_db_block]
+    set band [expr {10.0 * [$block getDbUnitsPerMicron]}]
+    set in [open $old_report]
+    set rows [split [string trim [read $in]] \n]
+    close $in
+    set out [open $report w]
+    set links 0
+    foreach row $rows {
+        lassign [split $row \t] chain branch
+        set flops [scan_chain_flops $block $chain]
+
+        # flops by leaf net, placed at the net's centre
+        set leaves {}
+        foreach inst $flops {
+            dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+        }
+        set keyed {}
+        dict for {net members} $leaves {
+            set x 0
+            set y 0
+            foreach inst $members {
+                lassign [$inst getLocation] inst_x inst_y
+                incr x $inst_x
+                incr y $inst_y
+            }
+            set x [expr {$x / [llength $members]}]
+            set y [expr {$y / [llength $members]}]
+            set row_index [expr {int($y / $band)}]
+            lappend keyed [list $row_index [expr {$row_index % 2 ? -$x : $x}] $members]
+        }
+        set ordered {}
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend ordered {*}[scan_serpentine [lindex $item 2] $band]
+        }
+
+        # stitch
+        foreach inst $flops {
+            [$inst findITerm SI] disconnect
+        }
+        set previous [scan_port_net $block "scan_in\[$chain\]"]
+        foreach inst $ordered {
+            [$inst findITerm SI] connect $previous
+            set previous [scan_net_of $inst QN]
+        }
+        set gate [$block findInst scan_out_gate_$chain]
+        [$gate findITerm A] disconnect
+        [$gate findITerm A] connect $previous
+        lassign [[lindex $ordered end] getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr links [dict size $leaves]
+        puts $out [join [list $chain $branch [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]] "\t"]
+    }
+    close $out
+    puts "scan: [llength $rows] chains stitched again over $links leaf nets (see $report)"
+}

@@ -50,6 +50,7 @@ set min_routing_layer M2
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set tree_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_wire_layer M5
 set trunk_layers M7-M7
 set clock_max_skew 50
@@ -58,5 +59,7 @@ set setup_margin 5
 set hold_margin 10
 
 # routing
+set port_buffer BUFx4f_ASAP7_75t_R
+set slew_margin 15
 set layer_adjustments {0.5 0.3 0.3 0.2 0.2 0.2}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
