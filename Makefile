@@ -16,7 +16,8 @@ all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
 # stage holds one hash over its inputs and its command, and is rewritten only
-# when that hash changes, so dates alone never cause a rebuild.
+# when that hash changes, so dates alone never cause a rebuild. A stamp waits
+# for the stage before, so that it never hashes a DEF that is not yet written.
 define stage_hash
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -37,7 +38,7 @@ synth: $(FLOW_BUILD)/synth/tdmap.v
 
 # floorplan: die, macros, pins, rows, tracks and taps
 FLOORPLAN_INPUTS := $(FLOW_BUILD)/synth/tdmap.v $(FUNC_SDC) $(FLOW_LIBRARY) flow/floorplan.tcl
-$(STAMPS)/floorplan.sha: FORCE
+$(STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/synth/tdmap.v
 	$(call stage_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/floorplan/tdmap.odb: $(STAMPS)/floorplan.sha $(FLOW_BUILD)/synth/tdmap.v
@@ -48,7 +49,7 @@ floorplan: $(FLOW_BUILD)/floorplan/tdmap.odb
 
 # power grid
 PDN_INPUTS := $(FLOW_BUILD)/floorplan/tdmap.def $(FLOW_LIBRARY) flow/pdn.tcl
-$(STAMPS)/pdn.sha: FORCE
+$(STAMPS)/pdn.sha: FORCE $(FLOW_BUILD)/floorplan/tdmap.odb
 	$(call stage_hash,$(PDN_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/pdn/tdmap.odb: $(STAMPS)/pdn.sha $(FLOW_BUILD)/floorplan/tdmap.odb
@@ -59,7 +60,7 @@ pdn: $(FLOW_BUILD)/pdn/tdmap.odb
 
 # placement with scan
 PLACE_INPUTS := $(FLOW_BUILD)/pdn/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl
-$(STAMPS)/place.sha: FORCE
+$(STAMPS)/place.sha: FORCE $(FLOW_BUILD)/pdn/tdmap.odb
 	$(call stage_hash,$(PLACE_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/place/tdmap.odb: $(STAMPS)/place.sha $(FLOW_BUILD)/pdn/tdmap.odb
@@ -70,7 +71,7 @@ place: $(FLOW_BUILD)/place/tdmap.odb
 
 # clock tree, then timing repair at both corners and shift hold
 CTS_INPUTS := $(FLOW_BUILD)/place/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) constraints/tdmap_shift_flow.sdc $(FLOW_LIBRARY) flow/cts.tcl flow/scan.tcl
-$(STAMPS)/cts.sha: FORCE
+$(STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/place/tdmap.odb
 	$(call stage_hash,$(CTS_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/cts/tdmap.odb: $(STAMPS)/cts.sha $(FLOW_BUILD)/place/tdmap.odb
@@ -83,7 +84,7 @@ cts: $(FLOW_BUILD)/cts/tdmap.odb
 # of the stage before.
 define layout_stage
 $(1)_INPUTS := $(FLOW_BUILD)/$(2)/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/$(1).tcl $(3)
-$(STAMPS)/$(1).sha: FORCE
+$(STAMPS)/$(1).sha: FORCE $(FLOW_BUILD)/$(2)/tdmap.odb
 	$$(call stage_hash,$$($(1)_INPUTS),$(LAYOUT_TOOL))
 
 $(FLOW_BUILD)/$(1)/tdmap.odb: $(STAMPS)/$(1).sha $(FLOW_BUILD)/$(2)/tdmap.odb

@@ -64,3 +64,11 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      -
      -
+   * - `Own clock trunk <own-trunk.rst>`_
+     - detailed route and fill
+     - 9.6 (slow), 148.7 (fast)
+     - 0
+     - 10.4 (slow), 7.2 (fast)
+     - not counted
+     - 0
+     - 47,814
