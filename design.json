@@ -37,7 +37,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2",
                  "+test=rusizes", "+test=cfgchange", "+test=framing", "+test=resets",
-                 "+test=decstall", "+test=regs"]
+                 "+test=decstall", "+test=regs", "+test=protocol"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tdmap_model.py",

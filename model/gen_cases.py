@@ -139,6 +139,11 @@ def case_regs():
     return [ALL_996], [symbol(0x15, 0)]
 
 
+def case_protocol():
+    codes = [0x35] * 3 + [0x15] * 3 + [0xF5] * 3
+    return [ALL_996], [symbol(code, 0) for code in codes]
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -148,6 +153,7 @@ CASES = {
     "resets": case_resets,
     "decstall": case_decstall,
     "regs": case_regs,
+    "protocol": case_protocol,
 }
 
 

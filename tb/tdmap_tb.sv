@@ -811,9 +811,9 @@ module tdmap_tb;
   endtask
 
   task automatic reg_expect(input logic [9:0] addr, input logic [31:0] expected,
-                            input logic [31:0] mask = '1, input string what = "");
+                            input logic [31:0] mask = '1, input string what = "", input bit now = 1'b0);
     logic [31:0] data;
-    reg_read(addr, data);
+    reg_read(addr, data, now);
     if ((data & mask) !== (expected & mask))
       fail($sformatf("register %03h %s reads %08h, expected %08h under mask %08h", addr, what, data,
                      expected, mask));
@@ -1352,6 +1352,151 @@ module tdmap_tb;
     check_error("end of the reset test");
   endtask
 
+  // both resets from random inputs, the core released lead cfg_clk cycles ahead of the register port
+  task automatic both_resets(input int lead);
+    #0.2;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_state();
+    expected_error = '0;
+    core_inputs_random = 1'b1;
+    cfg_inputs_random = 1'b1;
+    repeat (7 - lead) @(posedge cfg_clk);
+    core_inputs_random = 1'b0;
+    cfg_inputs_random = 1'b0;
+    cfg_req = 1'b0;
+    @(posedge cfg_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    if (lead > 0) begin
+      repeat (lead) @(posedge cfg_clk);
+      #0.4;
+    end
+    cfg_rst_n = 1'b1;
+    error_unknown = CORE_RESET;
+  endtask
+
+  // counterexamples of the protocol models
+  task automatic test_protocol();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    int length;
+    int cycles;
+    int waited;
+    bit acked;
+    power_on(16, 1'b0);
+    full_rate = 1'b1;
+
+    // bank meeting at full rate, back to back in two segments and in one
+    run_series(0, 2);
+    run_series(3, 5);
+
+    // detector gap once the first words are written, decoder ready throughout
+    det_hold_symbol = 6;
+    det_hold_beat = 64;
+    det_hold_cycles = 100;
+    run_series(6, 6);
+    if (det_hold_symbol >= 0)
+      fail("bench: the detector gap never happened");
+
+    // stale acknowledge: every access starts in the first cycle after the previous acknowledge fell
+    reg_write(ADDR_IRQ_ENABLE, 32'h2A);
+    reg_expect(ADDR_ID, ID_VALUE, '1, "(ID, back to back)", 1'b1);
+    reg_expect(ADDR_RU_CFG, applied_ru_cfg, 32'hF7, "(RU_CFG, back to back)", 1'b1);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h2A, '1, "(IRQ_ENABLE, back to back)", 1'b1);
+    reg_expect(ADDR_MASK + 5, mask_shadow[5], '1, "(mask word 5, back to back)", 1'b1);
+    reg_expect(ADDR_CTRL, 32'h1, '1, "(CTRL, back to back)", 1'b1);
+    reg_write(ADDR_IRQ_ENABLE, 32'h15, 1'b1);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h15, '1, "(IRQ_ENABLE, back to back)", 1'b1);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h3, "(STATUS, back to back)", 1'b1);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0, 1'b1);
+
+    // cfg reset while a mask write waits behind a symbol, then a mask write in the first cycle after release
+    run_series(7, 7, 1'b0);
+    wait_beat(7, 300);
+    old_value = mask_shadow[40];
+    access_with_cfg_reset(1'b1, ADDR_MASK + 40, ~old_value, 10, acked);
+    if (acked)
+      fail("a mask write was done while a symbol was in the input region");
+    value = ~mask_shadow[41];
+    reg_write(ADDR_MASK + 41, value, 1'b1);
+    reg_expect(ADDR_MASK + 40, old_value, '1, "(mask word 40 after a cancelled write)");
+    reg_expect(ADDR_MASK + 41, value, '1, "(mask word 41)");
+    reg_write(ADDR_MASK + 41, ~value);
+    wait_done(7);
+    run_series(8, 8);
+    check_error("after the cancelled mask write");
+
+    // core reset a few cfg_clk cycles after a detector event, then a second event
+    for (int delay = 0; delay < 4; delay++) begin
+      det_raw_left = 1;
+      waited = 0;
+      while (det_raw_left > 0 && waited < WAIT_TIMEOUT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (det_raw_left > 0)
+        fail("a beat without det_first was not taken");
+      cfg_wait(delay);
+      core_reset_edges(8, 1'b0);
+      error_unknown = FIRST_LATE;
+      write_ru_cfg(32'h06);
+      check_error($sformatf("core reset %0d cfg_clk cycles after an event", delay));
+      clear_error();
+      reg_write(ADDR_CTRL, 32'h1);
+    end
+
+    // core reset in each core cycle of a write and of a read of a core register
+    write_ru_cfg(32'h35);
+    measure_access(ADDR_RU_CFG, length);
+    cycles = int'(length * 5.0 / core_period) + 2;
+    $display("NOTE core reset swept over %0d core_clk cycles of an access", cycles);
+    for (int at = 0; at < cycles; at++) begin
+      @(negedge cfg_clk);
+      fork
+        reg_write(ADDR_RU_CFG, 32'h35, 1'b1);
+        begin
+          core_wait(at);
+          core_reset_edges(8, 1'b0);
+        end
+      join
+      reg_read(ADDR_RU_CFG, data);
+      data &= 32'hF7;
+      if (data !== RU_CFG_RESET && data !== 32'h35)
+        fail($sformatf("RU_CFG is %02h after a write cut by core reset in cycle %0d", data, at));
+      if (data != 32'h35)
+        write_ru_cfg(32'h35);
+      @(negedge cfg_clk);
+      fork
+        reg_read(ADDR_RU_CFG, value, 1'b1);
+        begin
+          core_wait(at);
+          core_reset_edges(8, 1'b0);
+        end
+      join
+      value &= 32'hF7;
+      if (value !== RU_CFG_RESET && value !== 32'h35)
+        fail($sformatf("a read of RU_CFG cut by core reset in cycle %0d returns %02h", at, value));
+      applied_ru_cfg = RU_CFG_RESET;
+      check_error($sformatf("core reset in cycle %0d of an access", at));
+      clear_error();
+      check_error($sformatf("CORE_RESET set once for cycle %0d", at));
+      write_ru_cfg(32'h35);
+    end
+
+    // power-on from random inputs, the core released one cfg_clk cycle ahead of the register port and with it
+    for (int lead = 1; lead >= 0; lead--) begin
+      both_resets(lead);
+      reg_expect(ADDR_CTRL, 32'h0, '1, "(CTRL after both resets)", 1'b1);
+      reg_expect(ADDR_RU_CFG, RU_CFG_RESET, '1, "(RU_CFG after both resets)");
+      reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after both resets)");
+      check_error($sformatf("both resets, core %0d cycles ahead", lead));
+      check_mask(0, 256);
+      clear_error();
+    end
+  endtask
+
   // decoder ready falling at every phase of the read schedule
   task automatic test_decstall();
     power_on(16, 1'b0);
@@ -1473,6 +1618,7 @@ module tdmap_tb;
       "resets": test_resets();
       "decstall": test_decstall();
       "regs": test_regs();
+      "protocol": test_protocol();
       default: fail({"unknown test ", test_name});
     endcase
     if (symbols_started != symbols_out)
