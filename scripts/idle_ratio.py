@@ -230,6 +230,7 @@ def main():
         log = os.path.join(args.out, "power.log")
         environment = dict(os.environ, CHECK_STEP="power", CHECK_DEF=args.layout, CHECK_SPEF=args.spef,
                            CHECK_CORNER=args.corner, CHECK_SDC=args.sdc, CHECK_SAIFS=" ".join(saifs),
+                           CHECK_SPEF_OUT=os.path.join(args.out, "extracted.spef"),
                            CHECK_SCOPE="/".join(SCOPE))
         command = shlex.split(args.power) + [os.path.join(script_dir, "idle_ratio.tcl")]
         with open(log, "w") as out:
@@ -244,6 +245,9 @@ def main():
         parasitics = re.search(r"^CHECK parasitics (\w+)", text, re.M)
         if not parasitics:
             raise CheckError(f"{log} does not say how the parasitics were found")
+        clock_wire = re.search(r"^CHECK clock wire\n(?:.*\n)*?\s*Wire capacitance: ([\d.]+)", text, re.M)
+        if not clock_wire or float(clock_wire.group(1)) <= 0.0:
+            raise CheckError(f"core_clk has no wire capacitance in {log}, so the parasitics did not reach power")
         parts = re.split(r"^CHECK window (\w+)\n", text, flags=re.M)
         reports = dict(zip(parts[1::2], parts[2::2]))
         for window in WINDOWS:

@@ -42,9 +42,16 @@ foreach master {fakeram_256x128 fakeram7_256x32} {
 
 # constraints and parasitics
 read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Extraction writes to the database alone, so the result goes through a SPEF
+# to reach timing and power. Clocks are propagated first, or the estimate
+# leaves clock nets without wires.
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef eq "extract"} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(CHECK_SPEF_OUT)
+    read_spef $::env(CHECK_SPEF_OUT)
     puts "CHECK parasitics extracted"
 } elseif {$spef ne ""} {
     read_spef $spef
@@ -54,7 +61,8 @@ if {$spef eq "extract"} {
     estimate_parasitics -placement
     puts "CHECK parasitics estimated"
 }
-set_propagated_clock [all_clocks]
+puts "CHECK clock wire"
+report_net -digits 3 core_clk
 
 # Each window's activity replaces that of the one before, since both
 # files give every pin of the netlist.
