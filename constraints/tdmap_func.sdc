@@ -87,5 +87,11 @@ set_false_path -hold -from $core_clocks -to [get_clocks cfg_clk]
 set_max_delay 694 -from [get_ports core_rst_n]
 set_max_delay 5000 -from [get_ports cfg_rst_n]
 
+# The first synchronizer stages sample the pins like any other asynchronous
+# input. An input delay of 0 on their own clock gives those paths a launch, so
+# that the bounds above time them.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+
 # Hold has no meaning for an asynchronous reset pin.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
