@@ -138,6 +138,17 @@ Every ``cfg_`` port now gets a ``BUFx4f`` beside its pin before global route
 The detailed route ended with 0 violations, and the flow's check found no
 unrouted net, no unconnected supply pin and no wiring fault.
 
+CI targets
+----------
+
+The first ``make ci-flow`` from a clean folder (``build/flow3/ci``) failed the
+flow's check on 2 unconstrained endpoints, the first stages of the two reset
+synchronizers, which now sample the pins. The reset pins now have an input
+delay of 0 on their own clock. From synthesis on, ``make ci-flow`` then took
+4 min 49 s and passed (setup 5.1 ps slow and 142.7 fast, hold 11.7 ps slow and
+6.9 fast). A second ``make ci-flow`` redid nothing (1.3 s), and ``make check``
+passed in 5 s. ``make early`` was not run, since it starts a sign-off.
+
 Not checked
 -----------
 
