@@ -57,7 +57,7 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      - 0
      - 49,985
    * - `Project checks <project-checks.rst>`_
-     - first route: idle ratio 2.03%, 16 chains shifted, SLVT 12.7%
+     - first route: idle ratio 1.83%, 16 chains shifted, SLVT 12.7%
      -
      -
      -

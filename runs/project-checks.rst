@@ -21,12 +21,12 @@ Results
      - result
    * - idle ratio
      - routed, parasitics extracted by OpenROAD
-     - 2.03%
+     - 1.83%
      - at most 15%
      - pass
    * - idle ratio
      - routed, parasitics estimated from placement
-     - 1.75% (estimate)
+     - 1.83% (estimate)
      - at most 15%
      - pass
    * - idle ratio
@@ -79,40 +79,42 @@ Routed database, extracted parasitics, typical corner:
      - busy (mW)
      - idle (mW)
    * - sequential
-     - 34.766
-     - 0.716
+     - 37.450
+     - 0.721
    * - combinational
-     - 24.016
+     - 33.927
      - 0.256
    * - clock
-     - 22.711
-     - 0.681
+     - 26.094
+     - 0.803
    * - standard cells
-     - 81.493
-     - 1.653
+     - 97.470
+     - 1.779
    * - macros (left out)
      - 68.317
      - 2.191
 
 .. code-block:: text
 
-   workload on the netlist: BENCH PASS in 15 s, busy_start_ns 14433.466, busy_end_ns 17313.566, idle_start_ns 18312.232, idle_end_ns 21088.232
-   busy window 14433.466 to 17313.566 ns: 145272 nets recorded in 110 s, 587901 pins written, 0 nets without activity
-   idle window 18312.232 to 21088.232 ns: 145272 nets recorded in 106 s, 587901 pins written, 0 nets without activity
-   idle ratio 2.03% at corner TT
-   idle_ratio: PASS: 2.03% against at most 15%
+   workload on the netlist: BENCH PASS in 14 s, busy_start_ns 14433.466, busy_end_ns 17313.566, idle_start_ns 18312.232, idle_end_ns 21088.232
+   busy window 14433.466 to 17313.566 ns: 145272 nets recorded in 115 s, 587901 pins written, 0 nets without activity
+   idle window 18312.232 to 21088.232 ns: 145272 nets recorded in 109 s, 587901 pins written, 0 nets without activity
+   idle ratio 1.83% at corner TT
+   idle_ratio: PASS: 1.83% against at most 15%
 
 Every one of the 587,901 connected pins got the activity of its net, and the
 13 other pins of the 587,914 that OpenROAD counts have no net in the netlist,
 so 100.0% are annotated against the 95% that the check requires. In the idle
-window the standard cells draw 0.71 mW of leakage, 0.78 mW of internal power
-in flops and clock cells and 0.16 mW of clock net switching, and no
-combinational net toggles.
+window the standard cells draw 0.71 mW of leakage, 0.79 mW of internal power
+in flops and clock cells and 0.28 mW of clock net switching, and no
+combinational net toggles. The whole run took 16.5 minutes on 2 threads, most
+of it in the two power reports.
 
 The placed netlist has no clock tree, so each clock branch reaches its flops
 over one unbuffered net. Its busy sequential power came out at 145 mW against
 35 mW after routing, and its macros at 3.7 mW against 68 mW, so its ratio
-says nothing about the routed design and is not used.
+says nothing about the routed design and is not used. It was also taken
+before the parasitics fix below.
 
 Scan shift
 ----------
@@ -233,12 +235,43 @@ unknown.
 A first run on an older clock tree database failed the same way and was
 dropped.
 
+The first routed runs gave 2.03% with extraction and 1.75% with estimates,
+and the same clock switching power in both (11.760 mW busy). A look at the
+nets showed why: OpenROAD's extraction fills only the database, so power saw
+no wire on any net, and the estimate was made before the clocks were
+propagated, which left the clock nets without wires (0 against 4.8 fF on
+``clknet_leaf_0__044162_``). The script now reads the extraction back through
+a SPEF, propagates the clocks first, and fails when ``core_clk`` has no wire
+capacitance. Both routed figures moved to 1.83%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed run
+     - busy (mW)
+     - idle (mW)
+     - ratio
+   * - extracted, before the fix (no wires)
+     - 81.493
+     - 1.653
+     - 2.03%
+   * - estimated, before the fix (no clock wires)
+     - 94.366
+     - 1.653
+     - 1.75%
+   * - extracted
+     - 97.470
+     - 1.779
+     - 1.83%
+   * - estimated
+     - 99.145
+     - 1.815
+     - 1.83%
+
 Not checked
 -----------
 
 The extraction is OpenROAD's with the platform's rules, not sign-off's, and no
-SPEF of the flow was used. Clock switching power came out the same with
-estimated and extracted parasitics (11.760 mW busy, 0.164 mW idle), which is
-not yet explained. Only the typical corner was run, with zero-delay models, so
+SPEF of the flow was used. Only the typical corner was run, with zero-delay models, so
 glitches are not counted. The bench windows come from the testbench of the
 working tree at commit 47f56a3.
