@@ -2,12 +2,13 @@
 
 FLOW_BUILD ?= build/tdmap
 EQUIV_BUILD ?= $(FLOW_BUILD)/equiv
+EQUIV_STAGE ?= final
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
-EQUIV_ENV = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+EQUIV_ENV = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	SYNTH_TOOL=$(SYNTH_TOOL) LAYOUT_TOOL=$(LAYOUT_TOOL) EQUIV_TOOL=$(EQUIV_TOOL)
 
-# The final database is not a prerequisite, so that the check never starts a
+# The database of EQUIV_STAGE is not a prerequisite, so that the check never starts a
 # flow stage. A missing database fails the check.
 equivalence:
 	$(EQUIV_ENV) bash tools/equiv.sh $(FLOW_BUILD) $(EQUIV_BUILD)/routed

@@ -19,7 +19,7 @@ fail() {
 
 # The check refuses paths through symbolic links, and build/ is often one.
 flow_build=$(realpath -e "$flow_build") || fail "no flow build folder $1"
-database=$flow_build/final/$top.odb
+database=$flow_build/${EQUIV_STAGE:-final}/$top.odb
 stages=$flow_build/synth/stages
 if [ -f "$flow_build/synth/hints/hints.lec" ]; then
     stages=$flow_build/synth/hints
@@ -30,7 +30,7 @@ done
 mkdir -p "$work"
 work=$(realpath -e "$work")
 case $work/ in
-    "$flow_build"/final/*|"$stages"/*) fail "work folder $work lies among the flow's own files" ;;
+    "$(dirname "$database")"/*|"$stages"/*) fail "work folder $work lies among the flow's own files" ;;
 esac
 
 # snapshot
