@@ -59,5 +59,5 @@ reason = "held stable under the request, the acknowledge or the event request, a
 # Bumps of the chip grid stand on the M9 straps, 50 um apart for each rail in
 # both directions, with the two rails staggered by half a pitch.
 [power]
-sources.VDD = [["M9", 19.830, 26.071], ["M9", 19.830, 76.071], ["M9", 19.830, 126.071], ["M9", 19.830, 176.071], ["M9", 19.830, 226.071], ["M9", 69.830, 51.071], ["M9", 69.830, 101.071], ["M9", 69.830, 151.071], ["M9", 69.830, 201.071], ["M9", 119.830, 26.071], ["M9", 119.830, 76.071], ["M9", 119.830, 126.071], ["M9", 119.830, 176.071], ["M9", 119.830, 226.071], ["M9", 169.830, 51.071], ["M9", 169.830, 101.071], ["M9", 169.830, 151.071], ["M9", 169.830, 201.071], ["M9", 219.830, 26.071], ["M9", 219.830, 76.071], ["M9", 219.830, 126.071], ["M9", 219.830, 176.071], ["M9", 219.830, 226.071], ["M9", 269.830, 51.071], ["M9", 269.830, 101.071], ["M9", 269.830, 151.071], ["M9", 269.830, 201.071], ["M9", 319.830, 26.071], ["M9", 319.830, 76.071], ["M9", 319.830, 126.071], ["M9", 319.830, 176.071], ["M9", 319.830, 226.071]]
-sources.VSS = [["M9", 32.330, 26.071], ["M9", 32.330, 76.071], ["M9", 32.330, 126.071], ["M9", 32.330, 176.071], ["M9", 32.330, 226.071], ["M9", 82.330, 51.071], ["M9", 82.330, 101.071], ["M9", 82.330, 151.071], ["M9", 82.330, 201.071], ["M9", 132.330, 26.071], ["M9", 132.330, 76.071], ["M9", 132.330, 126.071], ["M9", 132.330, 176.071], ["M9", 132.330, 226.071], ["M9", 182.330, 51.071], ["M9", 182.330, 101.071], ["M9", 182.330, 151.071], ["M9", 182.330, 201.071], ["M9", 232.330, 26.071], ["M9", 232.330, 76.071], ["M9", 232.330, 126.071], ["M9", 232.330, 176.071], ["M9", 232.330, 226.071], ["M9", 282.330, 51.071], ["M9", 282.330, 101.071], ["M9", 282.330, 151.071], ["M9", 282.330, 201.071], ["M9", 332.330, 26.071], ["M9", 332.330, 76.071], ["M9", 332.330, 126.071], ["M9", 332.330, 176.071], ["M9", 332.330, 226.071]]
+sources.VDD = [["M9", 19.830, 26.071], ["M9", 19.830, 76.071], ["M9", 19.830, 126.071], ["M9", 19.830, 176.071], ["M9", 19.830, 226.071], ["M9", 69.830, 51.071], ["M9", 69.830, 101.071], ["M9", 69.830, 151.071], ["M9", 69.830, 201.071], ["M9", 119.830, 26.071], ["M9", 119.830, 76.071], ["M9", 119.830, 126.071], ["M9", 119.830, 176.071], ["M9", 119.830, 226.071], ["M9", 169.830, 51.071], ["M9", 169.830, 101.071], ["M9", 169.830, 151.071], ["M9", 169.830, 201.071], ["M9", 219.830, 26.071], ["M9", 219.830, 76.071], ["M9", 219.830, 126.071], ["M9", 219.830, 176.071], ["M9", 219.830, 226.071], ["M9", 269.830, 51.071], ["M9", 269.830, 101.071], ["M9", 269.830, 151.071], ["M9", 269.830, 201.071]]
+sources.VSS = [["M9", 32.330, 26.071], ["M9", 32.330, 76.071], ["M9", 32.330, 126.071], ["M9", 32.330, 176.071], ["M9", 32.330, 226.071], ["M9", 82.330, 51.071], ["M9", 82.330, 101.071], ["M9", 82.330, 151.071], ["M9", 82.330, 201.071], ["M9", 132.330, 26.071], ["M9", 132.330, 76.071], ["M9", 132.330, 126.071], ["M9", 132.330, 176.071], ["M9", 132.330, 226.071], ["M9", 182.330, 51.071], ["M9", 182.330, 101.071], ["M9", 182.330, 151.071], ["M9", 182.330, 201.071], ["M9", 232.330, 26.071], ["M9", 232.330, 76.071], ["M9", 232.330, 126.071], ["M9", 232.330, 176.071], ["M9", 232.330, 226.071], ["M9", 282.330, 51.071], ["M9", 282.330, 101.071], ["M9", 282.330, 151.071], ["M9", 282.330, 201.071]]
