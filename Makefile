@@ -5,13 +5,15 @@ include tools/tools.mk
 -include tools/sim.mk
 
 export FLOW_BUILD ?= build/tdmap
+include tools/equiv.mk
+include tools/checks.mk
 STAMPS := $(FLOW_BUILD)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds eco trunk ci-flow check early picture clean FORCE
+.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds eco trunk ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -146,6 +148,17 @@ PICTURE_STAGE ?= route
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
 	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.def PICTURE_PNG=runs/tdmap_$(PICTURE_STAGE).png PICTURE_WIDTH=640 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+
+# every landing: function checks, the flow through routing, the floorplan and
+# constraint checks, and equivalence of the routed netlist
+ci:
+	bash scripts/ci.sh
+
+# the whole sign-off from this checkout, then the project's own checks
+signoff: gds
+	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff
+	$(MAKE) trunk TRUNK_STAGE=final
+	$(MAKE) project-checks
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -72,3 +72,19 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      - not counted
      - 0
      - 47,814
+   * - `First whole sign-off (so1) <first-signoff.rst>`_
+     - sign-off of the First route layout, SIGNOFF FAIL
+     - 21.6 (func SS), shift hold -203.6
+     -
+     - 7.2 (func FF)
+     -
+     - 292 DRC markers, 0 router violations
+     - 26,845 cells, 72,849 die
+   * - `Equivalence <equivalence.rst>`_
+     - routed netlist against the RTL: no answer
+     -
+     -
+     -
+     -
+     -
+     -
