@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers outside the design,
-first as a whole (R1 to R12) and then for the changes of the specification (S1 to S4).
+The plan was reviewed twice against the requirements, first as a whole (R1 to R12) and
+then for the changes of the specification (S1 to S4).
 Each row gives the failing case, its fix in the specification, and what covers it. A
 test or run that does not exist yet is marked planned.
 
@@ -23,14 +23,14 @@ test or run that does not exist yet is marked planned.
      - Handshake registers on the ungated branch, ``det_ready`` only with the gate open,
        gate opened by ``det_valid_seen`` or a mask request, output gate closed after
        the registered ``out_empty``.
-     - test=stalls, test=cfgchange (mask rewrite while idle); planned
+     - test=stalls, test=cfgchange (mask rewrite while idle), both passing in sign-off run so1
    * - R2
      - Control registers behind gates closed at power-on never see their synchronous
        reset, and a port can take a transfer in the first cycle of reset.
      - serious
      - Gate enables reset to 1, minimum reset lengths derived in edges, ``det_ready``,
        ``dec_valid`` and ``cfg_ack`` forced low from assertion.
-     - test=resets, four-state power-on simulation; planned
+     - test=resets, four-state power-on simulation (``make xcheck``), both passing
    * - R3
      - 4x996 back to back with a 25-cycle ``dec_ready`` stall: symbol ``n+1``
        overwrites words that symbol ``n`` has not read; a late ``det_valid`` gap lets
@@ -39,64 +39,64 @@ test or run that does not exist yet is marked planned.
      - Hazard rules 1 to 4 with the stride scheme, proved for every RU size; write queue
        of 20 words and ``bank_room`` to ``det_ready``.
      - ``model/hazard_proof.py`` (passes); hazard assertion in ``tdmap_bank``,
-       test=stalls, bank pair model; planned
+       test=stalls, test=protocol, hazard assertion, bank pair model (doc/models.rst), all passing
    * - R4
      - A 996-tone symbol followed by a 484-tone one is written over unread words and
        read with the wrong settings; a mask write at beat 600 corrupts the symbol.
      - serious
      - Configuration carried with each symbol, drain on a change, mask accesses only
        with the selector idle.
-     - test=cfgchange; planned
+     - test=cfgchange, passing
    * - R5
      - One active segment: a tone reaches the port 7 or 8 cycles after its read,
        against 6.
      - serious
      - Whole words to the crossbar; an open beat completed by a read at most two cycles
        after its first, spare tones held for the next beat.
-     - latency assertion in ``tdmap_deparse``, test=rusizes; planned
+     - latency assertion in ``tdmap_deparse``, test=rusizes, passing
    * - R6
      - The 106- and 242-tone RUs in one segment end in half a beat that the port cannot
        mark.
      - serious
      - ``dec_half`` with ``dec_last``; beats per RU size in the interface.
-     - test=rusizes (RU106 and RU242 back to back); planned
+     - test=rusizes (RU106 and RU242 back to back), passing
    * - R7
      - A regional gate placed in its region is 190 um of trunk from the pin and its
        output arrives at 171 to 201 ps.
      - serious
      - All four gates and their enable registers at the trunk's end, die centre.
-     - trunk report; planned
+     - trunk report: gate outputs 125.0 to 137.4 ps at the slow corner (runs/own-trunk.rst)
    * - R8
      - Pair channels of 11.6 um cannot hold a pairing buffer and write queue, and the
        cell estimate left out the scan flops.
      - serious
      - Widths derived from contents; pairing buffers in the centre band beside their
        pairs.
-     - first placement record, first synthesis sizing record; planned
+     - runs/first-placement.rst, runs/first-synthesis.rst, runs/clock-gating-synthesis.rst
    * - R9
      - The register-to-register budget left out clock to output, skew and clock
        derates.
      - minor
      - Budget derived again: about 440 ps.
-     - first placement record (slow-corner timing); planned
+     - runs/first-placement.rst; routed setup +21.6 ps at SS in sign-off run so1
    * - R10
      - SRAM power is counted twice in the IR analysis, and point feeds every 50 um drop
        about 4.6%.
      - minor
      - Kept as a conservative figure; feeds over the bump footprints, straps sized from
        the first drop map.
-     - first full sign-off run; planned
+     - not yet measured: the IR check of sign-off run so1 ended in an error on stale bump sites (runs/first-signoff.rst)
    * - R11
      - Three tone lanes cost nearly the area of four for the throughput of two.
      - minor
      - Throughput stated per lane count; ``TONE_LANES`` stays 4 unless synthesis
        exceeds one level.
-     - first synthesis sizing record; planned
+     - runs/first-synthesis.rst
    * - R12
      - Padding words cost read slots: a 4x996 symbol leaves in 1,000 cycles, not 980.
      - minor
      - Stated; still under the 1,024 input cycles.
-     - test=workload (``bench_cycles_per_symbol``); planned
+     - test=workload: 1038 cycles a symbol in sign-off run so1
    * - S1
      - SEG_MASK 1111 then 0011 back to back: the last beats of the first symbol are
        still in the crossbar when the second one's reads switch it to the 2-segment
@@ -104,21 +104,21 @@ test or run that does not exist yet is marked planned.
      - serious
      - Any change of RU_SIZE or SEG_MASK holds beat 0 until the previous symbol has
        left the port; the layout restarts with step 1.
-     - test=cfgchange; planned
+     - test=cfgchange, passing
    * - S2
      - Mask rewritten with ENABLE set: a symbol starting between two mask writes is
        selected with part of each mask and ends with fill or dropped tones.
      - minor
      - Update sequence; ENABLE holds the next beat 0, INPUT_IDLE only with the
        selector idle, RU_CFG written whole.
-     - test=cfgchange (update sequence); planned
+     - test=cfgchange (update sequence), passing
    * - S3
      - ``cfg_rst_n`` during a bridge transfer: the acknowledge of the cancelled access
        is still high at release, so the next access ends at once with stale data.
      - serious
      - Core cancels on the falling request; minimum length covers the round trip
        (5 edges needed, 8 stated).
-     - test=resets (cfg reset in each cycle of a transfer), bridge model; planned
+     - test=resets (cfg reset in each cycle of a transfer), test=protocol, bridge model, all passing
    * - S4
      - ``dec_ready`` falls with beats booked between the bank reads and the port; a
        two-entry skid buffer cannot hold them, and a stall cannot reach the banks in one
@@ -126,4 +126,4 @@ test or run that does not exist yet is marked planned.
      - serious
      - Seven beat slots at the port; the deparser grants a read only for beats that
        fit.
-     - test=decstall, latency assertion in ``tdmap_deparse``; planned
+     - test=decstall, latency assertion in ``tdmap_deparse``, passing
