@@ -47,8 +47,8 @@ Pins
      - in
      - 1
      - static
-     - 1 in scan shift: ``scan_clk`` drives both clock trees, resets are taken
-       from the pins
+     - 1 in scan shift: ``scan_clk`` drives both clock trees; both reset pins
+       are held high
    * - ``scan_en``
      - in
      - 1

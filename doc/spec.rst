@@ -544,7 +544,8 @@ reset, and a clear on the synchronizer itself would carry the raw pin into every
 register. Datapath registers, the banks and the mask are not reset. ``det_ready`` and
 ``dec_valid`` are ANDed with the core reset pin and its synchronizer output, and
 ``cfg_ack`` and ``cfg_irq`` with the cfg ones, so each is 0 from the assertion of its
-domain's reset. In ``test_mode`` the resets come from the pins.
+domain's reset. In scan shift the synchronizers run on ``scan_clk`` like the other
+registers, and the tester holds both pins high.
 
 .. list-table::
    :header-rows: 1

@@ -91,14 +91,12 @@ module tdmap
   tdmap_rst_sync u_core_rst (
     .clk(clk_core),
     .arst_n(core_rst_n),
-    .test_mode(test_mode),
     .rst_n(core_rst_sync_n)
   );
 
   tdmap_rst_sync u_cfg_rst (
     .clk(clk_cfg),
     .arst_n(cfg_rst_n),
-    .test_mode(test_mode),
     .rst_n(cfg_rst_sync_n)
   );
 

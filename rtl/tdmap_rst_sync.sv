@@ -1,24 +1,20 @@
 module tdmap_rst_sync (
   input  logic clk,
   input  logic arst_n,
-  input  logic test_mode,
   output logic rst_n
 );
 
-  logic released;
-
   // The pin is sampled like any other asynchronous input, because no scan flop has an
   // asynchronous clear and the control registers take this reset synchronously. The
-  // ports that must stop at once are gated by the pin itself.
+  // ports that must stop at once are gated by the pin itself. Scan shift clocks the
+  // synchronizer from scan_clk like every other register, and needs no bypass, since
+  // shifting ignores the reset.
   tdmap_sync #(
     .WIDTH(1)
   ) u_sync (
     .clk(clk),
     .d(arst_n),
-    .q(released)
+    .q(rst_n)
   );
-
-  // scan shift takes the reset straight from the pin
-  assign rst_n = test_mode ? arst_n : released;
 
 endmodule

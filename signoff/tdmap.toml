@@ -43,7 +43,7 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "scan shift takes both resets straight from the pins, which the tester holds inactive"
+reason = "in scan shift the tester holds both reset pins high, and their synchronizers only shift with scan_clk like the other registers"
 
 # register bridge
 [[crossing]]
