@@ -13,7 +13,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds eco trunk ci-flow check early picture ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trunk ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -116,6 +116,31 @@ $(FLOW_BUILD)/final/tdmap.gds: $(FLOW_BUILD)/final/tdmap.odb scripts/merge_gds.p
 
 gds: $(FLOW_BUILD)/final/tdmap.gds
 
+# hand-off views of the final database, one session for each corner
+VIEW_CORNERS := slow fast typical
+VIEW_FILES := tdmap.lef tdmap.v tdmap_func.sdc tdmap_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),tdmap_$(corner).spef tdmap_$(corner).lib)
+VIEWS_INPUTS := $(FLOW_BUILD)/final/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
+$(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/final/tdmap.odb
+	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_TOOL))
+
+# The timing models are written from a copy of the functional constraints
+# without set_driving_cell, which would add the input driver's delay to every arc.
+$(FLOW_BUILD)/views/tdmap.sha256: $(STAMPS)/views.sha $(FLOW_BUILD)/final/tdmap.odb
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/model.sdc
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(LAYOUT) $(@D)/$$corner.log flow/views.tcl > /dev/null \
+			|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
+	done
+	for view in $(VIEW_FILES); do \
+		test -s $(@D)/$$view || { echo "view $(@D)/$$view is missing or empty"; exit 1; }; \
+	done
+	cd $(@D) && sha256sum $(VIEW_FILES) > $(@F)
+
+views: $(FLOW_BUILD)/views/tdmap.sha256
+
 # ECO on the routed and filled database; ECO_SPEF_DIR may name sign-off's
 # parasitics (slow.spef, fast.spef)
 $(eval $(call layout_stage,eco,final,))
@@ -155,7 +180,7 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off from this checkout, then the project's own checks
-signoff: gds
+signoff: gds views
 	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff
 	$(MAKE) trunk TRUNK_STAGE=final
 	$(MAKE) project-checks
