@@ -88,3 +88,19 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      -
      -
+   * - `Second whole sign-off (so2) <second-signoff.rst>`_
+     - sign-off of the Own clock trunk layout, SIGNOFF FAIL, 22 checks passed
+     - 0.06 (func SS), shift hold -7.8
+     -
+     - 6.1 (func FF)
+     -
+     - 310 DRC markers, 0 router violations
+     - 24,698 cells, 72,849 die
+   * - `Reset crossings (cross) <crossings-fix.rst>`_
+     - flow rerun from commit e87b742 through routing, crossings pass
+     - 17.2 (slow, flow)
+     -
+     - 6.9 (fast, flow)
+     -
+     -
+     -
