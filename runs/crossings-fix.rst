@@ -16,7 +16,7 @@ an input of the reset net whatever ``test_mode`` holds. Commit e87b742 removed t
 which scan shift does not need, because the synchronizers shift on ``scan_clk`` like the
 other registers while the tester holds the pins high.
 
-The flow was run again from synthesis in ``build/lead/fix`` (routed setup +17.2 ps slow,
+The flow was run again from synthesis in a build folder of its own (routed setup +17.2 ps slow,
 hold +6.9 ps fast by the flow's own extraction) and
 ``signoff run --only crossings,structure`` gave:
 
