@@ -74,3 +74,14 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 1100
+
+# outline at RTL freeze: cells and macros at 63% utilization, 1.4 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 73000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.38
+max = 1.42
