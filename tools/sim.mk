@@ -40,4 +40,23 @@ bench-sim:
 		|| { grep "BENCH" $(SIM_BUILD)/bench_$(TEST)_$(SEED).log | tail -20; exit 1; }
 	@echo "$(TEST) seed $(SEED): BENCH PASS"
 
-.PHONY: xcheck xcheck-unreset bench-sim
+# one bench run from a random two-state start of the block: make bench-start TEST=poweron SEED=2 START=3
+START ?= 1
+bench-start:
+	@mkdir -p $(SIM_BUILD)
+	$(SIM) --two-state=random:$(START) --two-state-module tdmap $(SIM_MACROS) $(SIM_RTL) tb/tdmap_tb.sv \
+		--top tdmap_tb +test=$(TEST) +seed=$(SEED) +period_ns=0.694 > $(SIM_BUILD)/start_$(TEST)_$(SEED)_$(START).log 2>&1 \
+		|| { grep -v warning $(SIM_BUILD)/start_$(TEST)_$(SEED)_$(START).log | tail -20; exit 1; }
+	@tail -1 $(SIM_BUILD)/start_$(TEST)_$(SEED)_$(START).log | grep -q "^BENCH PASS" \
+		|| { grep "BENCH" $(SIM_BUILD)/start_$(TEST)_$(SEED)_$(START).log | tail -20; exit 1; }
+	@echo "$(TEST) seed $(SEED) from start $(START): BENCH PASS"
+
+# the reset runs from four random starts each
+bench-starts:
+	@for start in 1 2 3 4; do \
+		$(MAKE) -s -f tools/sim.mk bench-start TEST=poweron SEED=1 START=$$start || exit 1; \
+		$(MAKE) -s -f tools/sim.mk bench-start TEST=poweron SEED=2 START=$$start || exit 1; \
+		$(MAKE) -s -f tools/sim.mk bench-start TEST=resets SEED=1 START=$$start || exit 1; \
+	done
+
+.PHONY: xcheck xcheck-unreset bench-sim bench-start bench-starts

@@ -54,7 +54,14 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates on register enables
 # Their test enable is tied low here; the scan step joins it to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# SYNTH_CLOCK_GATING=0 builds the design with plain enables. The equivalence
+# check needs that netlist as a step between the RTL and the gated one, since
+# a direct proof of the gated netlist does not decide.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && !$::env(SYNTH_CLOCK_GATING)} {
+    set_clock_gating -off
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+}
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
