@@ -109,8 +109,9 @@ test or run that does not exist yet is marked planned.
      - Mask rewritten with ENABLE set: a symbol starting between two mask writes is
        selected with part of each mask and ends with fill or dropped tones.
      - minor
-     - Update sequence; ENABLE holds the next beat 0, INPUT_IDLE only with the
-       selector idle, RU_CFG written whole.
+     - Update sequence; ENABLE holds the next beat 0, INPUT_IDLE only once the
+       symbol's last tone, fill tones included, has been weighted, RU_CFG written
+       whole.
      - test=cfgchange (update sequence), passing
    * - S3
      - ``cfg_rst_n`` during a bridge transfer: the acknowledge of the cancelled access

@@ -153,9 +153,10 @@ Pins
 Both handshake ports transfer a beat on every rising ``core_clk`` edge at which valid
 and ready are both 1. ``det_data`` and ``det_first`` are sampled only with
 ``det_valid``. The block drives ``dec_data`` and the three sideband bits only while
-``dec_valid`` is 1; they are 0 otherwise, except that ``dec_data`` and the sideband
-bits clear only at the third ``core_clk`` edge of a core reset while ``dec_valid`` falls
-at once. Once ``dec_valid`` is 1 it stays 1, with
+``dec_valid`` is 1; they are 0 otherwise, except at the start of a core reset. There
+``dec_valid`` falls with ``core_rst_n``, while ``dec_first``, ``dec_last`` and
+``dec_half`` fall at the second rising ``core_clk`` edge of the reset and ``dec_data``
+clears at the third. Once ``dec_valid`` is 1 it stays 1, with
 data unchanged, until the beat is taken. ``det_valid`` may fall without a transfer.
 
 Detector beat
@@ -335,7 +336,10 @@ dropped; both are acknowledged.
      - RO
      - 0x00000003
      - ``[0]`` IDLE: no symbol in the block; ``[1]`` INPUT_IDLE: no symbol in the
-       input region; ``[31:16]`` symbols sent to the decoder, wrapping
+       input region, 0 from the start of a symbol (the second rising ``core_clk``
+       edge after its beat 0 is taken, or later after an early ``det_first``) until
+       its last tone, fill tones included, has been selected and weighted;
+       ``[31:16]`` symbols sent to the decoder, wrapping
    * - 0x004
      - ``ERROR``
      - RW1C
@@ -376,25 +380,8 @@ Clearing ``CTRL.ENABLE`` lets the symbol in progress finish and holds ``det_read
 an access that is waiting holds off the next beat 0 until it is done. To change the
 RU, software clears ENABLE, waits for ``STATUS.INPUT_IDLE``, writes the mask and
 ``RU_CFG``, and sets ENABLE again. Mask writes with ENABLE set are allowed, but a
-symbol can then start between two of them.
-
-Where requests meet on one resource, the outcome is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - requests
-     - outcome
-   * - mask access and beat 0 of a symbol in the same cycle
-     - the mask access goes first
-   * - mask access and a symbol in the input region
-     - the access waits for the symbol's last beat to be selected
-   * - ``RU_CFG`` write and beat 0 in the same cycle
-     - order is free: the symbol gets either the old or the new value, never a mix
-   * - ``RU_CFG`` write during a symbol
-     - taken by the next symbol
-   * - bank read and bank write of one word
-     - the block orders them; not visible at the pins
+symbol can then start between two of them. `Requests on one resource`_ gives the
+outcome where a register access meets a symbol.
 
 Framing
 -------
@@ -407,8 +394,11 @@ Framing
    * - beat 0 expected, ``det_first`` = 0
      - beat taken and dropped, ``ERROR.FIRST_LATE`` set
    * - beat ``k`` > 0 expected, ``det_first`` = 1
-     - ``det_ready`` 0 while the block fills beats ``k`` to 1023 with zero LLRs, then
-       the beat is taken as beat 0 of the next symbol, ``ERROR.FIRST_EARLY`` set
+     - the beat is taken at once as beat 0 of the next symbol, ``ERROR.FIRST_EARLY``
+       set. ``det_ready`` is then 0 while the block fills beats ``k`` to 1023 with zero
+       LLRs, and stays 0 until the new symbol starts under the rules for any beat 0
+       (`Configuration and symbol boundaries`_). With ``TONE_LANES`` = 4 the beat after
+       the early one can also be taken before ``det_ready`` falls.
 
 Resets
 ------
@@ -446,3 +436,99 @@ acknowledge ends the next event. The first access after a reset may come in the 
 release. An error event that is in flight when ``cfg_rst_n`` is asserted is
 lost, so after both resets overlap ``ERROR.CORE_RESET`` may read 0 or 1; software
 clears ``ERROR`` after a reset in either case.
+
+Requests on one resource
+------------------------
+
+Where two requests meet on one register, memory or port, the outcome is as below. The
+clocks are asynchronous, so a case given as "order is free" can end either way, and
+a testbench must accept both. A register access has taken effect in the block by the
+time its ``cfg_ack`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - resource
+     - requests
+     - outcome
+   * - ``ERROR``
+     - write of 1 to a bit and an event that sets it, in one ``cfg_clk`` cycle
+     - the bit stays 1. An event that the core raised shortly before the write can
+       also set the bit after the write's ``cfg_ack``.
+   * - ``ERROR``
+     - read and an event
+     - order is free: the read data may or may not show the event, and the bit is set
+       after the read in either case
+   * - ``cfg_irq``
+     - write of ``ERROR`` or ``IRQ_ENABLE``
+     - ``cfg_irq`` follows the new values one ``cfg_clk`` cycle after ``cfg_ack`` rises
+   * - ``CTRL.ENABLE``
+     - write and beat 0 of a new symbol
+     - order is free until the write's ``cfg_ack`` rises. After it, no beat 0 is taken
+       while ENABLE is 0, except after an early ``det_first`` (next row). The symbol in
+       progress always finishes.
+   * - ``CTRL.ENABLE``
+     - write of 0 and a ``det_first`` that comes early ("Framing")
+     - the early beat and the beat after it can still be taken. They wait inside the
+       block, with ``det_ready`` 0, until ENABLE is 1 again, and their symbol then gets
+       the ``RU_CFG`` and mask in force at that time.
+   * - ``RU_CFG``
+     - write and beat 0 in the same cycle
+     - order is free: the symbol gets either the old or the new value, never a mix
+   * - ``RU_CFG``
+     - write during a symbol
+     - taken by the next symbol. A read returns the new value at once.
+   * - ``STATUS``
+     - read and a symbol that starts, ends or leaves the decoder port
+     - order is free: the read returns the value of one ``core_clk`` cycle between the
+       request and ``cfg_ack``
+   * - mask
+     - access and beat 0 of a symbol
+     - the access reaches the core domain at the third rising ``core_clk`` edge after
+       the second rising ``cfg_clk`` edge at which ``cfg_req`` is 1, or at the fourth
+       when a synchronizer resolves late. It comes later when the bridge is still
+       closing the previous access. A beat 0 transferred at the next edge or the
+       one after it goes first, and the access then waits for its symbol (next row).
+       From the edge after those two, ``det_ready`` stays 0 at beat 0 until the access
+       is done. A beat 0 that waits inside the block after an early ``det_first``
+       ("Framing") goes first only if its symbol starts at the next edge.
+   * - mask
+     - access and a symbol in the input region
+     - the access waits until the symbol's last tone, fill tones included, has been
+       selected and weighted, so fill tones after beat 1023 delay its ``cfg_ack``
+   * - bank
+     - bank read and bank write of one word
+     - the block orders them; not visible at the pins
+   * - bank
+     - read and write of one bank macro in one cycle
+     - the read goes first and the write waits in the lane's write queue; not visible
+       at the pins
+   * - detector port
+     - ``core_rst_n`` and ``det_valid``
+     - no beat is taken while ``core_rst_n`` is 0, and symbols already taken are
+       lost. After release ``det_ready`` stays 0 at least until ``CTRL.ENABLE`` is
+       written 1.
+   * - decoder port
+     - ``core_rst_n`` and a beat on the port
+     - the beat is withdrawn without a transfer, whatever ``dec_ready`` is, so a symbol
+       cut short never shows ``dec_last``. The next beat after release is the first
+       beat of a new symbol, with ``dec_first`` 1.
+   * - register bridge
+     - ``core_rst_n`` and an access to ``CTRL``, ``RU_CFG``, ``STATUS`` or the mask
+     - order is free for an access in flight: its ``cfg_ack`` rises either during the
+       reset, and a ``CTRL`` or ``RU_CFG`` write is then replaced by the reset value, or
+       after release, once the access has been carried out again. The mask keeps every
+       write.
+   * - register bridge
+     - ``cfg_rst_n`` and an access to ``CTRL``, ``RU_CFG``, ``STATUS`` or the mask
+     - no ``cfg_ack``, and order is free: the access is either carried out or
+       dropped
+   * - ``ERROR``
+     - ``cfg_rst_n`` and error events
+     - an event raised before the core domain has seen the reset (2 rising edges of
+       ``cfg_clk``, then 2 of ``core_clk``) may be lost. A later event, raised while
+       ``cfg_rst_n`` is still 0, is set in ``ERROR`` after release.
+   * - ``ERROR``
+     - ``core_rst_n`` and an event in flight
+     - order is free: the event is set or lost. ``CORE_RESET`` is set after release.

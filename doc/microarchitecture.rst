@@ -102,7 +102,9 @@ Write side
    * - ``sel_idle``
      - select
      - seq
-     - no symbol in the input region
+     - registered on the ungated branch: selector idle, weighting stages empty, and
+       no beat on its way from the port except a beat 0 held after an early
+       ``det_first``
    * - ``mask_req``, ``mask_we``, ``mask_addr[7:0]``, ``mask_wdata[31:0]``
      - seq
      - select

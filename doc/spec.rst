@@ -7,11 +7,11 @@ LDPC tone mapping of each 80 MHz segment in sixteen single-port banks, and gives
 decoder 96 LLRs a cycle in codeword order. It runs on ``core_clk`` with a gated trunk of
 four regions and is one flat level.
 
-The pins, registers, beat formats, RU table, framing rules and reset behaviour at the pins
-are fixed in "Interface" and are not repeated here. A reference of the form ("Interface",
-RU sizes) names a section of that document. Unit boundaries and the signals between units
-are fixed in "Microarchitecture". Figures marked *estimate* rest on the abstract or
-typical-only SRAM models or on cell counts assumed before the first synthesis.
+Pins, registers, beat formats, RU sizes, framing and the reset behaviour at the pins are
+given in "Interface", and unit boundaries with the signals between units in
+"Microarchitecture". A reference such as ("Interface", RU sizes) names a section of
+another document. Figures marked *estimate* rest on the abstract or typical-only SRAM
+models.
 
 Data flow
 ---------
@@ -32,29 +32,29 @@ the same words.
    * - unit
      - job
    * - input
-     - ``det_valid``, ``det_first`` and ``det_ready`` registers on the ungated branch;
-       ``det_data`` captured every cycle into port registers without an enable; beat
-       counter; framing check ("Interface", Framing)
+     - handshake registers for ``det_valid``, ``det_first`` and ``det_ready`` on the
+       ungated branch, port registers that capture ``det_data`` every cycle without an
+       enable, the beat counter and the framing check ("Interface", Framing)
    * - selector
      - reads mask word ``k/4`` in the cycle of beat ``k`` when ``k`` is a multiple of 4
-       and holds it for four beats; keeps code 1 tones of active segments; counts tones
-       per segment, appends fill tones or drops extra ones ("Interface", Tone selection
-       and weighting); flags code 3
+       and holds it for four beats, keeps the code 1 tones of active segments, counts
+       tones per segment, appends fill tones or drops extra ones ("Interface", Tone
+       selection and weighting), and flags code 3
    * - weighting
-     - 2 x ``TONE_LANES`` units; each multiplies 12 LLRs by the weight, adds 16, shifts
-       right by 5 and saturates, in two register stages
+     - 2 x ``TONE_LANES`` units, each multiplying 12 LLRs by the weight, adding 16,
+       shifting right by 5 and saturating, in two register stages
    * - address generator
-     - one per lane; write and read word addresses of the stride scheme, one modular
-       addition a cycle
+     - one per lane, giving the write and read word addresses of the stride scheme with
+       one modular addition a cycle
    * - bank controller
-     - one per lane; pairing buffer, write queue, read and write arbitration, two bank
-       wrappers, read register, hazard assertion
+     - one per lane, with the pairing buffer, write queue, read and write arbitration,
+       two bank wrappers, read register and hazard assertion
    * - deparser
      - read schedule of the active lanes, realignment after padding words, crossbar to
        96-LLR beats, reservation of output space, latency assertion
    * - output
-     - seven beat slots (the port register and a six-entry queue) driving ``dec_*``
-       from registers; registered ``out_empty``
+     - seven beat slots (the port register and a six-entry queue) that drive ``dec_*``
+       from registers, and the registered ``out_empty``
    * - sequencer
      - symbol states, symbol start, per-symbol configuration, stride update, read start,
        regional clock enables, error events
@@ -106,14 +106,14 @@ Bank layout
 
 Each lane writes a symbol of N_SD tones ("Interface", RU sizes) into a bank pair of 512
 words (two ``fakeram_256x128`` macros, 120 of 128 bits used). Tone ``(a, b)`` is row
-``a`` < D and column ``b`` < M of the tone mapper ("Interface", Decoder beat); it
+``a`` < D and column ``b`` < M of the tone mapper ("Interface", Decoder beat), and it
 arrives as data tone ``t = D*b + a``.
 
 Pairing
   A word holds tones ``(a, 2c)`` in bits ``[59:0]`` and ``(a, 2c+1)`` in ``[119:60]``,
   for ``c`` < H = ceil(M/2). Even-column tones wait in a pairing buffer of D tones
   (slot ``a``) until the odd-column tone of the same row arrives, D tones later. When
-  M is odd, column ``M-1`` has no partner: its word is written with the tone alone,
+  M is odd, column ``M-1`` has no partner. Its word is written with the tone alone and
   the upper half zero, and ``rd_single`` marks it when read (a padding word). A symbol
   takes W = D*H words.
 
@@ -140,8 +140,8 @@ add the step modulo W-1 once per access.
 
 Consistency
   For word ``(a, c)``, ``j*D = a*H*D + c*D = a*W + c*D``, and ``W = 1 (mod W-1)``,
-  so ``j*D = a + c*D = q (mod W-1)``. Then ``j*r = j*w*D = q*w (mod W-1)``: the read
-  of logical word ``j`` finds the word that write position ``q`` stored, for every
+  so ``j*D = a + c*D = q (mod W-1)``. Then ``j*r = j*w*D = q*w (mod W-1)``, so the
+  read of logical word ``j`` finds the word that write position ``q`` stored, for every
   word but the last, which is fixed in both maps.
 
   Note that the identity is ``q = j*D``, not ``q*D = j``. For the 996-tone RU, word
@@ -218,16 +218,16 @@ Proof
 Progress
   Writes wait only for reads of the previous symbol. Those depend only on their own
   symbol's writes, which are complete before they start, and on the decoder. No wait
-  is circular, so the banks cannot deadlock. A stalled decoder stops reads; the write
-  queue then fills and ``det_ready`` falls.
+  is circular, so the banks cannot deadlock. A stalled decoder stops reads, and the
+  write queue then fills and ``det_ready`` falls.
 
 Write queue
   Each controller has an in-order write queue of 20 words. A word enters it when its
   second tone (or its padding tone) arrives and leaves when rule 1 and the bank allow;
   a read has the bank first. The address generator steps when a write issues, so
-  entries hold data only. ``bank_room[l]`` is 1 while at most 10 words are queued: the
-  other 10 entries take the eight tones that can follow a falling ``bank_room``, the
-  tone at the port and the one in the input register.
+  entries hold data only. ``bank_room[l]`` is 1 while at most 10 words are queued, and
+  the other 10 entries take the eight tones that can follow a falling ``bank_room``,
+  the tone at the port and the one in the input register.
 
 ``model/hazard_proof.py`` checks, for every RU size and every step of its cycle, that
 both maps are permutations, that write and read of each word meet, and that (bank, row)
@@ -290,10 +290,13 @@ not multiplied by D (``--fault read``).
      - 1
 
 Rule 1 holds a write back only for the 26-tone RU with a late mask followed by an
-early one. Beat 0 never waits for rule 4 at back-to-back rate. The 2- and 4-segment
-modes never lower ``bank_room``. The 484- and 996-tone RUs in one segment can (more than
-16 words queued), which holds ``det_ready`` low for a few cycles and costs only that
-mode's throughput.
+early one. Beat 0 never waits for rule 4 at back-to-back rate. ``bank_room`` falls once
+more than 10 words are queued, so it can fall for the 484-tone RU and for the 996-tone
+RU in one, two and four segments, in the 2- and 4-segment modes with the standard mask
+as well (11 words). ``det_ready`` is then held low for some cycles and the symbol takes
+longer at the input. The testbench's workload run (4x996 symbols back to back)
+measures the throughput with this loss included and gave 1,038 cycles a symbol in
+sign-off run so2, within the required 1,100.
 
 Read schedule
 -------------
@@ -301,7 +304,7 @@ Read schedule
 The deparser reads each active lane in codeword order, all active lanes in step, one
 word per lane and cycle at most. A read request (``rd_req``) is answered two cycles later
 by the read register (``rd_valid``). Every word is read once. A beat is *open* once some
-of its tones have been read and more are needed; per lane a beat takes 1 tone in
+of its tones have been read and more are needed. Per lane a beat takes 1 tone in
 4-segment mode, 2 in 2-segment mode and 4 in 1-segment mode. One rule serves every mode:
 
 * while no beat is open, a word is read every other cycle;
@@ -330,7 +333,7 @@ Crossbar
 Stage 1 takes the read registers of the active lanes and forms each lane's tones for
 the beat from word halves and held tones. Stage 2 places them by the
 mode's fixed pattern. Block ``n`` (LLRs ``6n`` to ``6n+5``) of a beat comes from stream
-``n mod 2``; with ``m = floor(n / 2)``:
+``n mod 2``, and with ``m = floor(n / 2)`` its source is:
 
 .. list-table::
    :header-rows: 1
@@ -353,18 +356,18 @@ mode's fixed pattern. Block ``n`` (LLRs ``6n`` to ``6n+5``) of a beat comes from
      - 0 to 5 if ``m`` is even, else 6 to 11
 
 This is the parser rule of "Interface", Decoder beat, for one beat. The last beat of a
-106- or 242-tone symbol in one segment holds 2 tones per stream: blocks 0 to 7 are
+106- or 242-tone symbol in one segment holds 2 tones per stream. Blocks 0 to 7 are
 filled, LLRs 48 to 95 are 0, and ``dec_last`` and ``dec_half`` are 1.
 
 Read-to-port latency
-  Counted from the clock edge at which the SRAM takes the read address (the edge
-  that ends the ``rd_req`` cycle) to the first cycle in which the tone is on
-  ``dec_data`` with ``dec_valid`` 1: 4 cycles through the read register, stage 1,
-  stage 2 and the port register. A tone can wait for the rest of its beat, at most two
-  cycles because an open beat is completed within two cycles of its first read. The
-  bound is 6 cycles in
-  every mode while ``dec_ready`` is 1, and ``tdmap_deparse`` asserts it on every tone
-  (in cycles from ``rd_valid``: at most 5).
+  The latency is counted from the clock edge at which the SRAM takes the read address
+  (the edge that ends the ``rd_req`` cycle) to the first cycle in which the tone is on
+  ``dec_data`` with ``dec_valid`` 1. The read register, stage 1, stage 2 and the port
+  register take 4 cycles. A tone can also wait for the rest of its beat, at most two
+  cycles, because an open beat is completed within two cycles of its first read. The
+  bound is therefore 6 cycles in every mode while ``dec_ready`` is 1, and
+  ``tdmap_deparse`` asserts it on every tone (at most 5 cycles counted from
+  ``rd_valid``).
 
 Back-pressure
   The output stage has seven beat slots: the port register and a six-entry queue. The
@@ -382,9 +385,9 @@ Symbols and configuration
 read step in ``rd_cfg``. The sequencer builds it for the next symbol and every unit
 takes it with beat 0 ("Interface", Configuration and symbol boundaries). The read step,
 found by a shift-and-add multiplication modulo W-1 while the symbol is written, is also
-the next symbol's write step. It travels with the symbol: the bank controllers keep the write
-symbol's and the read symbol's copies, and the deparser takes the read copy with
-``rd_sym_start``. A symbol is read with the settings it was written with.
+the next symbol's write step. It travels with the symbol. The bank controllers keep a
+copy for the write symbol and one for the read symbol, and the deparser takes the read
+copy with ``rd_sym_start``. A symbol is read with the settings it was written with.
 
 Beat 0 is taken (``start_allow``) when all of these hold:
 
@@ -403,15 +406,17 @@ Drain on a configuration change
   would leave packed for two segments. Every change of RU_SIZE or SEG_MASK therefore
   holds beat 0 until the previous symbol has left the decoder port. Every bank pair is
   then empty, and the new symbol restarts the layout with ``w = 1``, which a change of
-  W needs anyway. Symbols with an unchanged configuration keep the step sequence: a
+  W needs anyway. Symbols with an unchanged configuration keep the step sequence. A
   lane that sat out the previous symbol holds nothing unread by rule 4, so any step
   suits it.
 
 Update sequence
   Mask and RU changes follow the sequence in "Interface", Configuration and symbol
-  boundaries. The block keeps its side of it: clearing ENABLE holds the next beat 0,
-  ``STATUS.INPUT_IDLE`` is 1 only with the selector idle and the input gate closing,
-  a mask access waits for the selector to be idle, and RU_CFG is one register written
+  boundaries. Clearing ENABLE holds the next beat 0. ``STATUS.INPUT_IDLE`` is the
+  inverse of the sequencer's ``in_busy``, which is set the cycle after ``sym_start``
+  and cleared the cycle after ``sym_in_done``, so it reads 1 once the last tone of the
+  symbol, fill tones included, has left the weighting stages. A mask access waits
+  until ``in_busy`` is 0 and the selector is idle. RU_CFG is one register written
   whole, so a symbol never sees half of a change. Mask writes with ENABLE set reach a
   symbol that starts between two of them, which the software sequence avoids.
 
@@ -443,20 +448,22 @@ The input side of ``tdmap_seq``:
    * - READY
      - ``start_allow``
      - open
-     - beat 0 taken: RUN; ``det_valid`` with ``det_first`` 0: beat dropped,
-       FIRST_LATE, stays; no ``det_valid_seen`` and nothing in the selector: IDLE
+     - to RUN when beat 0 is taken, or to IDLE with no ``det_valid_seen`` and nothing
+       in the selector. A beat with ``det_first`` 0 is dropped with FIRST_LATE, and the
+       state stays.
    * - RUN
      - ``bank_room``
      - open
-     - beat 1023 taken: TAIL; ``det_first`` 1 at beat ``k`` > 0: FILL, FIRST_EARLY
+     - to TAIL when beat 1023 is taken, or to FILL with FIRST_EARLY when ``det_first``
+       is 1 at beat ``k`` > 0
    * - FILL
      - 0
      - open
-     - beats ``k`` to 1023 filled with zero LLRs: TAIL
+     - to TAIL once beats ``k`` to 1023 are filled with zero LLRs
    * - TAIL
      - 0
      - open
-     - ``sym_in_done`` after the selector's fill tones: READY
+     - to READY on ``sym_in_done``, after the selector's fill tones
 
 The read side keeps a two-entry list of symbols in the banks. The older entry is read
 once every active lane has sent ``wr_done`` for it and the read before it has ended
@@ -471,17 +478,17 @@ Errors are events and never stop the flow of symbols:
    * - case
      - action
    * - ``det_first`` early, late
-     - "Interface", Framing; FIRST_EARLY or FIRST_LATE
+     - as in "Interface", Framing, with FIRST_EARLY or FIRST_LATE
    * - ``det_first`` twice (beat 0, then again at beat 1)
-     - the second is early: beat 0 is completed with fill beats, then the beat starts
-       the next symbol; FIRST_EARLY
+     - the second is early, so beat 0 is completed with fill beats and the beat then
+       starts the next symbol, with FIRST_EARLY
    * - fewer or more data tones than N_SD
-     - fill or drop per segment ("Interface", Tone selection and weighting);
+     - fill or drop per segment ("Interface", Tone selection and weighting), with
        TONE_COUNT once per symbol
    * - mask code 3
-     - tone dropped; MASK_CODE
+     - tone dropped, with MASK_CODE
    * - RU_CFG write outside "Interface", RU sizes
-     - write dropped in the core; CFG_INVALID; the symbol keeps the old value
+     - write dropped in the core with CFG_INVALID, and the symbol keeps the old value
 
 The events leave as one-cycle pulses and reach ``ERROR`` through the event channel of
 the bridge.
@@ -518,17 +525,17 @@ port.
 Enables
   Each enable register drives its gate directly, with no logic between, because the
   gate sees the clock about 250 ps before the leaves. The sequencer computes each
-  enable one cycle ahead: the register is set at edge ``e``, the gate's latch passes
+  enable one cycle ahead. The register is set at edge ``e``, the gate's latch passes
   it in the low phase after ``e``, and the region's first edge is ``e+1``. The
   sequencer sets it at the latest one cycle before the region needs that edge.
 
 Open and close
   ``det_ready`` is 1 only in a cycle whose input enable was 1 in the cycle before, so
   the edge that takes a beat always clocks the input region. ``det_valid`` is seen by
-  the ungated ``det_valid_seen`` register; if it rises in the cycle the input gate
-  closes, the next cycle reopens it and the beat waits with ``det_ready`` 0. The output
-  gate closes only after the registered ``out_empty`` has been 1, so ``dec_valid``
-  is 0 when it stops. A mask access opens the input gate like a symbol.
+  the ungated ``det_valid_seen`` register. If it rises in the cycle in which the input
+  gate closes, the next cycle reopens the gate and the beat waits with ``det_ready`` 0.
+  The output gate closes only after the registered ``out_empty`` has been 1, so
+  ``dec_valid`` is 0 when it stops. A mask access opens the input gate like a symbol.
 
 Test
   The gates' test enable is ``scan_en``. In mode ``shift`` every gate is open and both
@@ -557,14 +564,14 @@ registers, and the tester holds both pins high.
    * - ``core_rst_n``
      - symbols lost, sequencer to IDLE, ``CTRL`` and ``RU_CFG`` to reset, layout
        restarts with ``w = 1``, gate enables to 1 and back to 0 once idle after release
-     - a request waiting in the bridge is taken after release; an access in flight
+     - a request waiting in the bridge is taken after release, and an access in flight
        whose acknowledge was lost is carried out again (every core access can be
-       repeated); CORE_RESET is sent once after release
+       repeated). CORE_RESET is sent once after release.
    * - ``cfg_rst_n``
      - ``ERROR``, ``IRQ_ENABLE``, request and acknowledge registers, ``cfg_irq`` 0
      - the core side sees the request fall, cancels an access that has not started,
-       finishes one that has (at most 3 cycles) and drops its acknowledge; symbols
-       keep flowing
+       finishes one that has (at most 3 cycles) and drops its acknowledge. Symbols
+       keep flowing.
    * - both
      - each as above
      - nothing crosses until both are released
@@ -603,9 +610,9 @@ Minimum lengths, in rising edges of the domain's clock while the pin is low:
      - 8
      - 8
 
-The ``cfg_rst_n`` cancel round trip must end before the register port leaves reset,
-or the first request after release could see the acknowledge of a cancelled one; it
-needs ``core_clk`` running. After release the synchronizer adds two edges, and an
+The ``cfg_rst_n`` cancel round trip needs ``core_clk`` running. It must end before the
+register port leaves reset, or the first request after release could see the
+acknowledge of a cancelled one. After release the synchronizer adds two edges, and an
 access may start in the next cycle.
 
 Register bridge
@@ -626,85 +633,112 @@ Access channel
 
 Event channel
   The core ORs error events into a pending register. When no transfer is in progress
-  it copies them into a held register and raises a request; the ``cfg_clk`` side ORs
-  them into ``ERROR`` and acknowledges; the four phases end as above. Events raised
-  meanwhile wait in the pending register, so none is lost. An event in flight during
-  ``cfg_rst_n`` is recorded in ``ERROR`` after release.
+  it copies them into a held register and raises a request. The ``cfg_clk`` side ORs
+  them into ``ERROR`` and acknowledges, and the four phases end as above. Events raised
+  meanwhile wait in the pending register, so none is lost outside a reset. When the
+  core side sees ``cfg_rst_n`` (two ``cfg_clk`` edges, then two ``core_clk`` edges),
+  it withdraws the request in flight and drops the pending events, because the reset
+  clears ``ERROR`` anyway. Events raised from that cycle until release wait in the
+  pending register and are set in ``ERROR`` after release. A ``core_rst_n`` clears the
+  pending events, and an event in flight then reaches ``ERROR`` or is lost.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.4 times as wide as tall, sized from the standard-cell and
-macro area at 63% utilization. Data flows from west to east; stream 0 banks form the
-north row and stream 1 the south row, each row holding segments 0 and 1 west of the
-spine and 2 and 3 east of it.
+The core is a rectangle 1.4 times as wide as tall. Data flows from west to east. The
+stream 0 banks form the north row and the stream 1 banks the south row, each row holding
+segments 0 and 1 west of the spine and 2 and 3 east of it.
 
-All cell areas below are *estimates*: flip-flops at 0.36 um2 (scan flop, x1) plus
-about 40% for the logic around them. The first synthesis sizing record replaces them
-with cell counts, and the widths follow by the same rule: area divided by height and
-65%.
+Outline
+  The outline was fixed at RTL freeze from the netlist of that time, whose standard
+  cells took 22,244 um2 with every flop counted as its scan twin, beside 22,823 um2 of
+  macros. At 63% utilization the core needs (22,244 + 22,823) / 0.63 = 71,535 um2,
+  which at 1.4:1 is 226.04 um tall. Rounded up to 838 rows of 0.27 um, the core is
+  226.26 um tall and 226.26 x 1.4 = 316.764 um (5,866 sites) wide. A margin of 1.08 um
+  on every side gives a die of 318.924 x 228.42 um (72,848 um2, aspect 1.396). The
+  current netlist fills the core to 61.6%, with 21,319 um2 of cells.
+
+The figures below come from synthesis of the RTL at commit fdcd32e, with clock gates
+inferred for enables of 32 registers or more. A logic cell is counted with the unit
+whose registers it feeds, and split equally where it feeds several. Areas count every
+flop as its scan twin. The cells include 1,281 clock gates, the four regional ones and
+1,277 inferred.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 12 14 14
+   :widths: 16 36 10 10 12 16
 
    * - area
      - contents
+     - cells
      - flops
-     - cells, um2
+     - cell area, um2
      - size, um
    * - west column
      - ``det_`` port registers, handshake, selector, weighting, mask macro
        (8.36 x 42.0)
-     - 2,100
-     - 1,650
-     - 22 x 230
+     - 14,114
+     - 2,896
+     - 2,281
+     - 30 x 226.26
    * - pair channel (8)
-     - write queue (20 x 120), read register, address generator, controller
-     - 3,400 each
-     - 1,730 each
-     - 32 x 84
+     - write queue (20 x 130 bits), read register, address generator, controller
+     - 6,331 each
+     - 2,954 each
+     - 1,501 each
+     - 27.25 x 84
    * - bank pair (8)
      - two ``fakeram_256x128`` (16.72 x 84.0), MY west of the channel and R0 east of it
      -
      -
-     - 65.4 x 84 with the channel
+     -
+     - 61.69 x 84 with the channel
    * - centre band
      - pairing buffers (8 x 20 x 60) beside their pairs' channels, crossbar, read and
        write buses
-     - 12,000
-     - 6,120
-     - 268 x 62, split by the spine
+     - 18,629
+     - 11,633
+     - 5,115
+     - 246.76 x 58.26, split by the spine
    * - spine
      - trunk, gates and enable registers at the die centre, sequencer, bridge, register
        port, ``cfg_`` and scan pins at its south end
-     - 600
-     - 450
-     - 20 x 230
+     - 1,752
+     - 519
+     - 295
+     - 20 x 226.26
    * - east column
      - output stage (7 x 483), ``dec_`` pins
-     - 3,400
-     - 1,750
-     - 12 x 230
+     - 6,985
+     - 3,399
+     - 1,618
+     - 20 x 226.26
    * - core
-     - about 45,000 flops; 22,823 um2 of macros
-     -
-     - 23,800
-     - 322 x 230
+     - 17 macros of 22,823 um2
+     - 92,130
+     - 42,079
+     - 21,319
+     - 316.764 x 226.26
 
-The core follows from (23,800 + 22,823) / 0.63 = 74,000 um2 at 1.4:1. The rows are
-84 + 84 um tall, which leaves 62 um for the centre band. Across, 22 + 2 x 65.4 + 20 +
-2 x 65.4 + 12 = 316 um against 322 leaves 6 um for halos. A channel is then 64% full and
-the centre band 37%. The pairing buffers (1,200 flops a lane) do not fit a channel beside
-a 20-word queue at 65% without widening it to 43 um, so they sit in the centre band, and
-the write bus from each buffer to its pair is 120 bits. If the sizing record gives more
-than one sign-off level holds (about 110,000 cells), ``TONE_LANES`` goes to 2 and this
-table is derived again.
+The rows are 84 + 84 um tall, which leaves 58.26 um for the centre band. Across, the
+west column, the spine and the east column take 30, 20 and 20 um, as in the first
+placement, and the four pair slots share the remaining 246.76 um at 61.69 um each. The
+banks stand 0.5 um inside their slot, so the channel between them is 27.25 um wide. A
+controller fills its channel to 66%, or to 77% of the rows left between the banks' 2 um
+keep-outs, which makes the channels the densest areas. The west column is 36% full
+beside the mask macro's keep-out, the centre band 36%, the east column 36% and the spine
+7%. The pairing buffers (1,200 flops and 453 um2 a lane) would take a channel to 85%, so
+they sit in the centre band, and the write bus from each buffer to its pair is 120 bits.
+
+The netlist has 92,130 cells against the planned size of about 80,000. That is within
+what one sign-off level holds on this machine (about 110,000 cells), so ``TONE_LANES``
+stays at 4, the only value that meets the throughput ("Input, selection and
+weighting"). The lane count would go below 4 only for a netlist larger than one level.
 
 Macros are never rotated by 90 degrees, because their M4 pins would leave the preferred
-direction: banks use R0 (pins west) and MY (pins east) only, and the mask macro is MY
-with its pins facing the selector. Macros block M1 to M4; buses cross them on M5 to M7
-and are repeated in the channels and the centre band.
+direction. Banks use R0 (pins west) and MY (pins east) only, and the mask macro is MY
+with its pins facing the selector. Macros block M1 to M4, so buses cross them on M5 to
+M7 and are repeated in the channels and the centre band.
 
 .. list-table::
    :header-rows: 1
@@ -723,15 +757,15 @@ and are repeated in the channels and the centre band.
      - M5, M7
 
 Power grid
-  Rails on M1 and M2, straps on M5, M6 and M7, macro grids on M5 over the banks, and
-  the chip grid on M8 and M9 in the block's database. The static drop limit of 3% per
-  rail is shared as 1% for M9 and M8 from the bumps, 1% for M7 to M5 and 1% for the
-  vias and rails down to the cells. Sign-off feeds each rail at the chip's bump sites
-  on M9, taken as a 50 um pitch for each supply: every bump footprint is given as the
-  M9 strap points under it, never as a feed at every strap. The analysis carries each
-  bank at about 5.7 mW (Liberty's clock energy plus the specification's 1.8 mW) and
-  the mask at the Liberty figure plus 0.5 mW. The strap pitch is set from the first
-  drop map of the first full sign-off run.
+  The grid has rails on M1 and M2, straps on M5, M6 and M7, macro grids on M5 over the
+  banks, and the chip grid on M8 and M9 in the block's database. The static drop limit
+  of 3% per rail is shared as 1% for M9 and M8 from the bumps, 1% for M7 to M5 and 1%
+  for the vias and rails down to the cells. Sign-off feeds each rail at the chip's bump
+  sites on M9, taken as a 50 um pitch for each supply. Each bump footprint is given as
+  the M9 strap points under it, not as a feed at every strap. The analysis carries each
+  bank at about 5.7 mW (Liberty's clock energy plus the specification's 1.8 mW) and the
+  mask at the Liberty figure plus 0.5 mW. The strap pitch is set from the first drop map
+  of the first full sign-off run.
 
 Timing budgets
 --------------
@@ -789,7 +823,7 @@ in one cycle from registered requests. Gate enables come straight from their reg
      - the rest
    * - bank read
      - 218 ps clock to output, typical view only, plus 10% (240 ps) and the 5% derate
-     - read register beside its bank: about 250 ps of 694 ps used, *estimate*
+     - read register beside its bank, about 250 ps of 694 ps used (*estimate*)
    * - bank inputs
      - 50 ps setup plus 10%
      - arbitration and address step from registered requests in the rest
@@ -807,7 +841,7 @@ Clock trunk targets, judged at the slow corner and reported at every corner:
      - plan
    * - gate outputs from the pin
      - 100 to 150 ps
-     - scan mux 40 ps, 115 um of M7 at 0.5 ps/um, gate 35 ps: about 130 ps
+     - about 130 ps (scan mux 40 ps, 115 um of M7 at 0.5 ps/um, gate 35 ps)
    * - insertion, every leaf
      - at most 380 ps
      - regional trees of at most 240 um below the gates

@@ -33,8 +33,8 @@ module tdmap_bank
 
   // Room is kept for the eight tones that may follow a falling bank_room, plus the
   // tone at the port and the one in the input register that the count does not see yet.
-  // With neither port stalling the queue held at most 16 words over every RU size and
-  // stride, so the default depth of 26 keeps bank_room high in that case.
+  // At the default depth of 20 bank_room is high up to 10 queued words, so a queue that
+  // grows past 10 with neither port stalling holds det_ready low for a few cycles.
   localparam int ROOM_MARGIN = 10;
 
   typedef struct packed {
