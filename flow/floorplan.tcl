@@ -6,8 +6,8 @@ read_constraints
 set block [ord::get_db_block]
 
 # core size
-# The core holds the standard cells, counted with each flop as its scan twin,
-# and the 17 macros at the planned utilization, 1.4 times as wide as tall.
+# The die is fixed in the settings. The cells are counted with each flop as its
+# scan twin, and the run stops when they outgrow the planned utilization.
 set cell_area 0.0
 set macro_area 0.0
 set db [ord::get_db]
@@ -24,15 +24,14 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    error "floorplan: the netlist fills [format %.1f [expr {100 * $utilization}]]% of the frozen core"
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

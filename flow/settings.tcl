@@ -14,9 +14,12 @@ set dont_use_cells {
 }
 
 # floorplan
-set core_utilization 0.63
-set aspect_ratio 1.4
+# The outline is frozen at RTL freeze: cells and macros of that netlist at 63%
+# utilization, 1.4 times as wide as tall, on whole rows and sites.
+set die_width 318.924
+set die_height 228.42
 set core_margin 1.08
+set max_utilization 0.66
 set west_column 30.0
 set east_column 20.0
 set spine 20.0
@@ -60,6 +63,7 @@ set hold_margin 10
 
 # routing
 set port_buffer BUFx4f_ASAP7_75t_R
+set clock_port_buffer BUFx4f_ASAP7_75t_SL
 set slew_margin 15
 set layer_adjustments {0.5 0.3 0.3 0.2 0.2 0.2}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -104,9 +104,12 @@ def main():
     start = area / core_area
     aspect = core_width / core_height
     print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, start utilization {100 * start:.1f}%")
-    expect(abs(start - float(setting["core_utilization"])) <= 0.01,
-           f"start utilization {100 * start:.1f}% is not within 1 point of {100 * float(setting['core_utilization']):.0f}%")
-    expect(abs(aspect - float(setting["aspect_ratio"])) <= 0.01, f"core aspect ratio {aspect:.3f} is not {setting['aspect_ratio']}")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    expect(abs(die_width - float(setting["die_width"])) < 0.001 and abs(die_height - float(setting["die_height"])) < 0.001,
+           f"die {die_width:.3f} x {die_height:.3f} um is not the frozen outline {setting['die_width']} x {setting['die_height']} um")
+    expect(1.38 <= die_width / die_height <= 1.42, f"die aspect ratio {die_width / die_height:.3f} is outside 1.38 to 1.42")
+    expect(start <= float(setting["max_utilization"]),
+           f"start utilization {100 * start:.1f}% is over {100 * float(setting['max_utilization']):.0f}%")
 
     # placed design
     die, components, pins, rows, blockages, nets = read_def(args.placed_def)
