@@ -13,11 +13,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid block -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M7 M8 M9} strap [list $m5_strap $m6_strap $m7_strap $m8_strap $m9_strap] {
+foreach layer {M5 M6 M7 M8} strap [list $m5_strap $m6_strap $m7_strap $m8_strap] {
     lassign $strap width spacing pitch
     add_pdn_stripe -grid block -layer $layer -width $width -spacing $spacing -pitch $pitch \
         -offset [expr {$pitch / 4.0}]
 }
+
+# The chip's bump columns are centred on the die, VDD an eighth of the bump
+# pitch west of the centre line and VSS an eighth east of it, so each rail's
+# outer columns stand within a third of a pitch of the die edges. The M9
+# straps are laid under them.
+lassign $m9_strap width spacing pitch
+set vdd_column [expr {$die_width / 2.0 - $bump_pitch / 8.0}]
+set m9_offset [expr {fmod($vdd_column - $core_margin, $pitch)}]
+add_pdn_stripe -grid block -layer M9 -width $width -spacing $spacing -pitch $pitch \
+    -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}

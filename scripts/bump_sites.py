@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Bump sites of the chip grid over the block: the [power] sources for sign-off, from the grid's M9 straps in a DEF."""
+"""Bump sites of the chip grid over the block: the [power] sources for sign-off, from the die and the M9 straps in a DEF."""
 import re
 import sys
 
 PITCH = 50.0
+TOLERANCE = 0.005
 
 
 def straps(text, net):
@@ -16,19 +17,35 @@ def straps(text, net):
 
 def main(path):
     text = open(path).read()
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    if not die:
+        sys.exit(f"bump_sites: no DIEAREA in {path}")
+    width, height = int(die.group(3)) / 1000, int(die.group(4)) / 1000
     print("[power]")
-    for index, net in enumerate(("VDD", "VSS")):
+
+    # columns centred on the die, VDD an eighth of a pitch west of the centre and VSS an eighth east
+    for net, shift in (("VDD", -PITCH / 8), ("VSS", PITCH / 8)):
         columns = straps(text, net)
         if not columns:
             sys.exit(f"bump_sites: no M9 straps of {net} in {path}")
-        # every other strap carries a bump column, and the two rails are staggered by half the bump pitch
-        step = max(1, round(PITCH / (columns[1][0] - columns[0][0]))) if len(columns) > 1 else 1
+        first = (width / 2 + shift) % PITCH
         sites = []
-        for column, (x, low, high) in enumerate(columns[index % 2::step]):
-            y = low + PITCH / 2 + (PITCH / 2 if column % 2 else 0)
-            while y < high:
-                sites.append(f'["M9", {x:.3f}, {y:.3f}]')
+        index = 0
+        x = first
+        while x < width:
+            strap = [column for column in columns if abs(column[0] - x) <= TOLERANCE]
+            if not strap:
+                sys.exit(f"bump_sites: no M9 strap of {net} under the bump column at x = {x:.3f} um")
+            _, low, high = strap[0]
+
+            # rows centred on the die, every other column staggered by half a pitch
+            y = (height / 2 + (PITCH / 2 if index % 2 else 0)) % PITCH
+            while y < height:
+                if low <= y <= high:
+                    sites.append(f'["M9", {x:.3f}, {y:.3f}]')
                 y += PITCH
+            index += 1
+            x += PITCH
         print(f"sources.{net} = [" + ", ".join(sites) + "]")
 
 

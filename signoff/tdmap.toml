@@ -56,8 +56,10 @@ scheme = "qualified"
 from = ["u_bridge.hold_we", "u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.rdata_hold", "u_bridge.event_hold"]
 reason = "held stable under the request, the acknowledge or the event request, and taken only once that handshake has passed its synchronizer"
 
-# Bumps of the chip grid stand on the M9 straps, 50 um apart for each rail in
-# both directions, with the two rails staggered by half a pitch.
+# Bumps of the chip grid, written by scripts/bump_sites.py from the final DEF:
+# 50 um apart for each rail in both directions, every other column staggered
+# by half a pitch, and the columns centred on the die with VDD an eighth of a
+# pitch west of the centre line and VSS an eighth east of it.
 [power]
-sources.VDD = [["M9", 19.830, 26.071], ["M9", 19.830, 76.071], ["M9", 19.830, 126.071], ["M9", 19.830, 176.071], ["M9", 19.830, 226.071], ["M9", 69.830, 51.071], ["M9", 69.830, 101.071], ["M9", 69.830, 151.071], ["M9", 69.830, 201.071], ["M9", 119.830, 26.071], ["M9", 119.830, 76.071], ["M9", 119.830, 126.071], ["M9", 119.830, 176.071], ["M9", 119.830, 226.071], ["M9", 169.830, 51.071], ["M9", 169.830, 101.071], ["M9", 169.830, 151.071], ["M9", 169.830, 201.071], ["M9", 219.830, 26.071], ["M9", 219.830, 76.071], ["M9", 219.830, 126.071], ["M9", 219.830, 176.071], ["M9", 219.830, 226.071], ["M9", 269.830, 51.071], ["M9", 269.830, 101.071], ["M9", 269.830, 151.071], ["M9", 269.830, 201.071]]
-sources.VSS = [["M9", 32.330, 26.071], ["M9", 32.330, 76.071], ["M9", 32.330, 126.071], ["M9", 32.330, 176.071], ["M9", 32.330, 226.071], ["M9", 82.330, 51.071], ["M9", 82.330, 101.071], ["M9", 82.330, 151.071], ["M9", 82.330, 201.071], ["M9", 132.330, 26.071], ["M9", 132.330, 76.071], ["M9", 132.330, 126.071], ["M9", 132.330, 176.071], ["M9", 132.330, 226.071], ["M9", 182.330, 51.071], ["M9", 182.330, 101.071], ["M9", 182.330, 151.071], ["M9", 182.330, 201.071], ["M9", 232.330, 26.071], ["M9", 232.330, 76.071], ["M9", 232.330, 126.071], ["M9", 232.330, 176.071], ["M9", 232.330, 226.071], ["M9", 282.330, 51.071], ["M9", 282.330, 101.071], ["M9", 282.330, 151.071], ["M9", 282.330, 201.071]]
+sources.VDD = [["M9", 3.212, 14.210], ["M9", 3.212, 64.210], ["M9", 3.212, 114.210], ["M9", 3.212, 164.210], ["M9", 3.212, 214.210], ["M9", 53.212, 39.210], ["M9", 53.212, 89.210], ["M9", 53.212, 139.210], ["M9", 53.212, 189.210], ["M9", 103.212, 14.210], ["M9", 103.212, 64.210], ["M9", 103.212, 114.210], ["M9", 103.212, 164.210], ["M9", 103.212, 214.210], ["M9", 153.212, 39.210], ["M9", 153.212, 89.210], ["M9", 153.212, 139.210], ["M9", 153.212, 189.210], ["M9", 203.212, 14.210], ["M9", 203.212, 64.210], ["M9", 203.212, 114.210], ["M9", 203.212, 164.210], ["M9", 203.212, 214.210], ["M9", 253.212, 39.210], ["M9", 253.212, 89.210], ["M9", 253.212, 139.210], ["M9", 253.212, 189.210], ["M9", 303.212, 14.210], ["M9", 303.212, 64.210], ["M9", 303.212, 114.210], ["M9", 303.212, 164.210], ["M9", 303.212, 214.210]]
+sources.VSS = [["M9", 15.712, 14.210], ["M9", 15.712, 64.210], ["M9", 15.712, 114.210], ["M9", 15.712, 164.210], ["M9", 15.712, 214.210], ["M9", 65.712, 39.210], ["M9", 65.712, 89.210], ["M9", 65.712, 139.210], ["M9", 65.712, 189.210], ["M9", 115.712, 14.210], ["M9", 115.712, 64.210], ["M9", 115.712, 114.210], ["M9", 115.712, 164.210], ["M9", 115.712, 214.210], ["M9", 165.712, 39.210], ["M9", 165.712, 89.210], ["M9", 165.712, 139.210], ["M9", 165.712, 189.210], ["M9", 215.712, 14.210], ["M9", 215.712, 64.210], ["M9", 215.712, 114.210], ["M9", 215.712, 164.210], ["M9", 215.712, 214.210], ["M9", 265.712, 39.210], ["M9", 265.712, 89.210], ["M9", 265.712, 139.210], ["M9", 265.712, 189.210], ["M9", 315.712, 14.210], ["M9", 315.712, 64.210], ["M9", 315.712, 114.210], ["M9", 315.712, 164.210], ["M9", 315.712, 214.210]]
