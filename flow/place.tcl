@@ -83,9 +83,36 @@ global_placement -density $place_density -timing_driven
 # scan chains
 stitch_scan_chains $scan_chain_count $build/place/scan_chains.txt
 
+# port buffers
+# Every port meets one buffer beside its pin, the chains' ports and clocks
+# too, so that the outside load and drive stay apart from the logic and
+# repair can work on the nets behind the buffers.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set x [expr {min(max($x, [$core_box xMin] / $units + 1.0), [$core_box xMax] / $units - 1.0)}]
+    set y [expr {min(max($y, [$core_box yMin] / $units + 0.5), [$core_box yMax] / $units - 0.5)}]
+    set cell [expr {[string match *_clk [$port getName]] ? $clock_port_buffer : $port_buffer}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+
 # repair and legalization
+# The test controls are held by case analysis in the functional constraints,
+# which would hide the slew of their nets, so they are freed for repair and
+# scan_en gets a buffer tree to every scan flop and clock gate. Repair in the
+# later stages frees them the same way.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 

@@ -218,8 +218,24 @@ proc stitch_scan_chains {count report} {
 }
 
 # flops of one chain, from its scan_in port to the gate at its scan_out
-proc scan_chain_flops {block chain} {
+# first net of a chain, behind the buffers at its scan_in port
+proc scan_chain_head {block chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+proc scan_chain_flops {block chain} {
+    set net [scan_chain_head $block $chain]
     set flops {}
     while {1} {
         set next ""
@@ -275,10 +291,13 @@ proc restitch_scan_chains {old_report report} {
         }
 
         # stitch
+        if {![llength $flops]} {
+            error "scan: chain $chain has no flops behind scan_in\[$chain\]"
+        }
         foreach inst $flops {
             [$inst findITerm SI] disconnect
         }
-        set previous [scan_port_net $block "scan_in\[$chain\]"]
+        set previous [scan_chain_head $block $chain]
         foreach inst $ordered {
             [$inst findITerm SI] connect $previous
             set previous [scan_net_of $inst QN]

@@ -4,13 +4,13 @@ open_stage cts
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Chain paths are timed on scan_clk with scan_en free, and their hold misses
-# are repaired. No margin is kept here, since the shift SDC carries the hold
-# uncertainty and scan_clk is slow.
+# are repaired, with the functional margin kept for the change that routing
+# brings.
 set ::clock_tree_built 1
 read_constraints constraints/tdmap_shift_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
