@@ -41,6 +41,16 @@ puts "cts: [dict size $sram_flops] SRAM clock pins taken off the tree"
 # buffer at the trunk end, which feeds the four regional gates and the root of
 # the ungated tree. The tree builder is then run only below these cells, so
 # that it cannot delay one gate against another.
+# The clock muxes and regional gates take their SLVT twins, which keep the
+# function and pins and cut about 15 ps from the trunk.
+set db [ord::get_db]
+foreach name {u_clocks.u_mux_core.u_cell u_clocks.u_mux_cfg.u_cell} {
+    [$block findInst $name] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+}
+foreach branch {input bank0 bank1 output} {
+    [$block findInst u_clocks.u_cg_$branch.u_cell] swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+}
+
 set mux [$block findInst u_clocks.u_mux_core.u_cell]
 set mux_net [[$mux findITerm Y] getNet]
 set gate_pins {}
@@ -115,8 +125,8 @@ foreach inst [$block getInsts] {
     set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $um}]
     set size [expr {$spread < 8 ? 1 : ($spread < 16 ? 2 : ($spread < 30 ? 3 : 4))}]
-    if {$size > 1} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_R]
+    if {$size > 0} {
+        $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_SL]
     }
     dict incr sized ICGx$size
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -126,19 +136,34 @@ detailed_placement
 
 # clock trees
 # Trees are built by net below the trunk: the four gate outputs, the ungated
-# root and the cfg_clk mux output. The gates that synthesis inferred drive
-# about eight flops each and keep their nets, and the tree builder times
-# their branches when it balances.
+# root, the cfg_clk mux output and the output of every gate that synthesis
+# inferred. The builder balances the branches behind those gates against the
+# flops that hang straight on a region's tree.
 set cfg_mux [$block findInst u_clocks.u_mux_cfg.u_cell]
 set tree_nets [list [$ungated_net getName] [[[$cfg_mux findITerm Y] getNet] getName]]
 foreach branch {input bank0 bank1 output} {
     lappend tree_nets [[[[$block findInst u_clocks.u_cg_$branch.u_cell] findITerm GCLK] getNet] getName]
 }
-puts "cts: trees on $tree_nets"
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocks.* [$inst getName]]} continue
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
+# The trees behind the inferred gates come first, so that the builder knows
+# their delay when it hangs the gates on the regions' trees.
+puts "cts: trees on [llength $gate_nets] inferred gate outputs, then on $tree_nets"
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # SRAM clock pins onto the register tree
+# Each SRAM gets a copy of the leaf buffer of its nearest flops, driven from
+# that buffer's input net and placed at the clock pin. Hung on the leaf net
+# itself, the pin and its long wire slowed the flops there by 60 ps.
+set sram_index 0
 dict for {sram flops} $sram_flops {
     set clock_pin [$sram findITerm clk]
     lassign [pin_centre $clock_pin] pin_x pin_y
@@ -152,8 +177,27 @@ dict for {sram flops} $sram_flops {
             set best_distance $distance
         }
     }
-    $clock_pin connect $best
+    set leaf ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "cts: the leaf net [$best getName] of [$sram getName] has no buffer as its driver"
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_$sram_index]
+    set net [odb::dbNet_create $block sram_clock_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation [expr {$pin_x < [lindex [$sram getLocation] 0] + 1000 ? $pin_x - 3000 : $pin_x + 1000}] $pin_y
+    $buffer setPlacementStatus PLACED
+    incr sram_index
 }
+global_connect
+detailed_placement
+puts "cts: $sram_index SRAM clock buffers"
 
 set ::clock_tree_built 1
 read_constraints
