@@ -24,6 +24,22 @@ for path in cells.split():
         mapping.for_single_cell(layout, target.cell_index(), library, cell.cell_index())
         target.copy_tree_shapes(cell, mapping)
 
+# The kit has no layout for the SRAMs, so their cells stay empty as black
+# boxes, as the stock flow streams them. Their LEF pins and supply stripes
+# would otherwise be checked as drawn metal. Any other cell without a layout
+# stops the merge.
+provided = set()
+for path in cells.split():
+    library = pya.Layout()
+    library.read(path)
+    provided |= {cell.name for cell in library.each_cell()}
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name in provided:
+        continue
+    if not cell.name.startswith("fakeram"):
+        raise SystemExit(f"merge_gds: no layout for cell {cell.name}")
+    cell.clear()
+
 # Pin shapes come on datatype 16 only, and the deck reads the wires of a pin
 # on datatype 20 as well, so they are copied there.
 for index in layout.layer_indexes():
