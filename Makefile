@@ -169,10 +169,13 @@ check: $(FLOW_BUILD)/place/tdmap.odb
 early: $(FLOW_BUILD)/place/tdmap.odb
 	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
 
+# layout picture: macros, pins, cells by clock region and the clock trunk
 PICTURE_STAGE ?= route
+PICTURE_WIDTH ?= 480
+PICTURE_PNG ?= runs/tdmap_layout.png
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
-	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.def PICTURE_PNG=runs/tdmap_$(PICTURE_STAGE).png PICTURE_WIDTH=640 \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py --width $(PICTURE_WIDTH) $(addprefix --lef ,$(GDS_LEFS)) \
+		$(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.def $(PICTURE_PNG)
 
 # every landing: function checks, the flow through routing, the floorplan and
 # constraint checks, and equivalence of the routed netlist
