@@ -183,10 +183,14 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off from this checkout, then the project's own checks
+# Every part runs, and the target fails when any of them fails.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 signoff: gds views
-	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff
-	$(MAKE) trunk TRUNK_STAGE=final
-	$(MAKE) project-checks
+	status=0; \
+	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) trunk TRUNK_STAGE=final || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD)
