@@ -37,7 +37,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2",
                  "+test=rusizes", "+test=cfgchange", "+test=framing", "+test=resets",
-                 "+test=decstall", "+test=regs", "+test=protocol"]
+                 "+test=decstall", "+test=regs", "+test=protocol", "+test=poweron +seed=1",
+                 "+test=poweron +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tdmap_model.py",

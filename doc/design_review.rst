@@ -30,7 +30,8 @@ test or run that does not exist yet is marked planned.
      - serious
      - Gate enables reset to 1, minimum reset lengths derived in edges, ``det_ready``,
        ``dec_valid`` and ``cfg_ack`` forced low from assertion.
-     - test=resets, four-state power-on simulation (``make xcheck``), both passing
+     - test=resets, test=poweron (each reset alone from the start state),
+       four-state power-on simulation (``make xcheck``), all passing
    * - R3
      - 4x996 back to back with a 25-cycle ``dec_ready`` stall: symbol ``n+1``
        overwrites words that symbol ``n`` has not read; a late ``det_valid`` gap lets

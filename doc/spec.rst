@@ -858,3 +858,124 @@ Verification
 ``tdmap_bank`` asserts rule 1 on every write, and ``tdmap_deparse`` asserts the
 read-to-port bound on every tone while ``dec_ready`` is 1. "Design review" lists the
 testbench and flow runs that cover each reviewed case.
+
+The testbench ``tdmap_tb`` checks every decoder beat against the reference model and
+the pin rules of "Interface" in every cycle. Each run is selected by ``+test=NAME``, and
+the symbols of each run come from the model, one case file a run. The RTL assertions
+are held off until the first core reset has reached the control registers, because
+until then their disable input is the unknown synchronizer output.
+
+.. list-table:: Test plan
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - covers
+     - rule
+   * - workload
+     - six 4x996 symbols back to back with both ports at full rate, cycles per symbol,
+       and an idle window for the power figures
+     - ("Interface", Decoder beat), throughput
+   * - stalls, seed 1 and 2
+     - random stalls on both ports, a 200-cycle decoder stall at beat 0 while the next
+       symbol is written, a 100-cycle detector gap at beat 951, ``det_valid`` rising 0
+       to 11 (seed 1) or 12 to 23 (seed 2) cycles after the last beat of a symbol, and
+       stall runs of up to 40 cycles in every segment mode
+     - ("Interface", Pins), "Hazard rule"
+   * - rusizes
+     - every RU size, segment and mask group, back to back
+     - ("Interface", RU sizes and Decoder beat)
+   * - cfgchange
+     - ``RU_CFG`` changes at symbol boundaries, a mask rewrite during a symbol, and
+       ENABLE cleared while a symbol is on offer
+     - ("Interface", Configuration and symbol boundaries)
+   * - framing
+     - late and early ``det_first``, too few, too many and reserved mask codes,
+       unsupported ``RU_CFG`` values, ``cfg_irq``
+     - ("Interface", Framing, Tone selection and weighting)
+   * - resets
+     - both resets and each alone, in traffic and while idle, and a reset in each cycle
+       of a register transfer (see below)
+     - ("Interface", Resets and Requests on one resource)
+   * - decstall
+     - ``dec_ready`` falling at every phase of the read schedule
+     - "Read schedule"
+   * - regs
+     - reset values, read and write of every register, ``ERROR`` cleared one bit at a
+       time, unlisted addresses, the whole mask, ``STATUS`` through a symbol
+     - ("Interface", Registers)
+   * - protocol
+     - the counterexamples of "Protocol models", and the reset cases below
+     - ("Interface", Requests on one resource)
+   * - poweron, seed 1 and 2
+     - each reset alone at its minimum length from the start state, while the other
+       domain has not been reset yet (see below)
+     - ("Interface", Resets)
+
+The reset cases are covered by these runs and tasks of the testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - run and task
+   * - each reset alone in traffic
+     - resets, ``test_resets``: a core reset at beat 300 of a symbol with a ``CTRL``
+       write waiting through it, and a cfg reset at beat 200 with ``cfg_irq`` set
+   * - an access in the first cycle after a reset
+     - resets, ``test_resets``: ``STATUS`` after the core reset while idle, with a
+       symbol on offer, ``ERROR`` after the cfg reset in traffic and ``RU_CFG`` after the
+       cfg reset while idle, and ``ID`` after both. protocol, ``test_protocol``: a mask
+       write after a cfg reset and ``CTRL`` after both resets. poweron: ``STATUS``
+       after the second reset.
+   * - both resets together at their minimum length
+     - resets, ``power_on`` from the start state with random inputs, and again while
+       idle. protocol, ``both_resets``: from random inputs, released together and with
+       the core one ``cfg_clk`` cycle ahead.
+   * - each reset alone at its minimum length from the start state
+     - poweron, ``test_poweron``: seed 1 resets the core domain first, while the
+       register port is still in its start state and its inputs are random, and then
+       the cfg domain. Seed 2 resets the cfg domain first, while the core domain runs
+       from its start state with random inputs, and then the core domain. Both then
+       write the mask and send two symbols.
+   * - a reset in each cycle of a transfer between the clocks
+     - resets, ``access_with_cfg_reset``: a cfg reset in each ``cfg_clk`` cycle of a
+       write of ``RU_CFG``, a read of ``STATUS`` and a mask write, and in each step of
+       an error event. protocol, ``test_protocol``: a core reset in each ``core_clk``
+       cycle of a write and of a read of ``RU_CFG``, and after a detector event.
+
+The start state is the one the simulator gives. The sign-off runs start from zeros,
+its gate-level runs from random values and from ones, and tools/ has a target that
+runs poweron and resets from random two-state starts. From any start, the ports of a
+domain are judged only from its first reset on.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Six mutants of the sign-off's draw survive every run. Each was worked through against
+the RTL, and none can change a port, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port can see it
+   * - ``wr_active`` reset value stuck at 1, ``take`` ignoring ``wr_active``
+       (``tdmap_bank``), ``tone_last`` ignoring the lane phase (``tdmap_select``)
+     - the selector sends a lane tones only between that lane's symbol start and its
+       last tone, and the start reaches the bank about three cycles before the first
+       tone and sets ``wr_active`` itself
+   * - the ``rd_start`` term of ``hazard_clear`` inverted
+     - the sequencer starts symbol n+1 only once the read of symbol n has started, so
+       no write of n+1 can be queued in the one cycle that the term decides
+   * - ``read_count != 0`` stuck at 0 in ``ahead_next``
+     - when the last write of n+1 closes during the read of n the two tags become
+       equal and ``hazard_clear`` is already 1, and when the read closes in the same
+       cycle ``!read_closes`` masks the term
+
+Hazard checks made looser by one (``ahead_write`` without its +1, ``ahead_same`` with
+``>=``) were tried by hand and fail stalls and decstall with wrong beats. Checks made
+stricter by one cycle only move the cycle in which ``det_ready`` falls during stalls,
+which the interface leaves free.

@@ -130,6 +130,10 @@ def case_resets():
     return [ALL_996], [symbol(0xF5, 0) for _ in range(10)]
 
 
+def case_poweron():
+    return [ALL_996], [symbol(0xF5, 0), symbol(0x35, 0)]
+
+
 def case_decstall():
     codes = [0xF5, 0xF5, 0xC5, 0x85, 0x35]
     return [ALL_996], [symbol(code, 0) for code in codes]
@@ -154,6 +158,7 @@ CASES = {
     "decstall": case_decstall,
     "regs": case_regs,
     "protocol": case_protocol,
+    "poweron": case_poweron,
 }
 
 

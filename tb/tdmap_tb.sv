@@ -137,6 +137,15 @@ module tdmap_tb;
     if (error_count >= MAX_ERRORS)
       finish_bench();
 
+  // The RTL assertions are held off until the first core reset has reached the control
+  // registers, because before that their disable input is the unknown synchronizer output.
+  initial begin
+    $assertoff;
+    @(negedge core_rst_n);
+    repeat (RESET_CLEAR_EDGE) @(posedge core_clk);
+    $asserton;
+  end
+
   // watchdog
   initial begin
     #2_000_000;
@@ -383,6 +392,10 @@ module tdmap_tb;
   longint core_cycle = 0;
   bit core_inputs_random = 1'b0;
   bit cfg_inputs_random = 1'b0;
+
+  // a domain that has not left its first reset may be in any state, so its ports are not judged
+  bit core_unknown = 1'b1;
+  bit cfg_unknown = 1'b1;
   bit det_quiet = 1'b0;
 
   // detector driver
@@ -659,7 +672,7 @@ module tdmap_tb;
       fail($sformatf("det_ready 0 at beat %0d of symbol %0d with both ports at full rate", det_beat, det_symbol));
 
     // the input gate closes between symbols, and det_ready falls with it
-    if (det_valid === 1'b1 || det_symbol >= 0 || !cfg_rst_n || (cfg_busy && busy_addr[9:8] == 2'b01))
+    if (det_valid === 1'b1 || det_symbol >= 0 || !cfg_rst_n || cfg_unknown || (cfg_busy && busy_addr[9:8] == 2'b01))
       det_idle_cycles = 0;
     else
       det_idle_cycles++;
@@ -685,6 +698,8 @@ module tdmap_tb;
       in_reset_edges++;
       previous_stalled = 1'b0;
       det_idle_cycles = 0;
+    end else if (core_unknown) begin
+      in_reset_edges = 0;
     end else begin
       in_reset_edges = 0;
       check_order();
@@ -703,7 +718,7 @@ module tdmap_tb;
         fail("scan_out is not 0 in functional mode");
       end
     end
-    if (det_ready === 1'bx || dec_valid === 1'bx)
+    if ((!core_rst_n || !core_unknown) && (det_ready === 1'bx || dec_valid === 1'bx))
       fail("det_ready or dec_valid unknown");
     det_drive();
     dec_drive();
@@ -732,9 +747,9 @@ module tdmap_tb;
       cfg_addr <= draw();
       cfg_wdata <= draw();
     end
-    if (cfg_rst_n && !cfg_busy && cfg_ack === 1'b1)
+    if (cfg_rst_n && !cfg_unknown && !cfg_busy && cfg_ack === 1'b1)
       fail("cfg_ack with no access in flight");
-    if (cfg_ack === 1'bx || cfg_irq === 1'bx)
+    if ((!cfg_rst_n || !cfg_unknown) && (cfg_ack === 1'bx || cfg_irq === 1'bx))
       fail("cfg_ack or cfg_irq unknown");
   end
 
@@ -963,6 +978,7 @@ module tdmap_tb;
     join
     #0.1;
     core_rst_n = 1'b1;
+    core_unknown = 1'b0;
     expected_error |= CORE_RESET;
   endtask
 
@@ -978,6 +994,7 @@ module tdmap_tb;
     @(posedge cfg_clk);
     #0.4;
     cfg_rst_n = 1'b1;
+    cfg_unknown = 1'b0;
   endtask
 
   task automatic power_on(input int edges, input bit random_inputs);
@@ -1497,6 +1514,69 @@ module tdmap_tb;
     end
   endtask
 
+  // Each reset alone at its minimum length from the start state, while the other domain has
+  // not been reset yet. Odd seeds reset the core domain first and even seeds the cfg domain.
+  task automatic test_poweron();
+    logic [31:0] data;
+    bit core_first;
+    core_first = run_seed % 2 == 1;
+    for (int w = 0; w < 256; w++)
+      mask_known[w] = 1'b0;
+
+    if (core_first) begin
+      // core reset with the register port still in its start state, which may hold a request
+      cfg_inputs_random = 1'b1;
+      core_reset_edges(8, 1'b1, -1, 0.01);
+      cfg_wait(10);
+      cfg_inputs_random = 1'b0;
+      cfg_req = 1'b0;
+      cfg_wait(20);
+      cfg_reset_edges(8, 1'b1);
+
+      // requests of the start state may have written CTRL and RU_CFG, never with a value the map forbids
+      reg_read(ADDR_STATUS, data, 1'b1);
+      if (data !== 32'h0000_0003)
+        fail($sformatf("STATUS reads %08h in the first cycle after cfg reset", data));
+      reg_expect(ADDR_ID, ID_VALUE, '1, "(ID after both resets)");
+      reg_read(ADDR_CTRL, data);
+      if (data[31:1] !== '0)
+        fail($sformatf("CTRL reads %08h", data));
+      applied_enable = data[0];
+      reg_read(ADDR_RU_CFG, data);
+      if (!ru_cfg_valid(data) || (data & ~32'hF7) !== '0)
+        fail($sformatf("RU_CFG reads %08h, not a supported value", data));
+      applied_ru_cfg = data;
+      reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
+      check_error("after the cfg reset, core reset first");
+    end else begin
+      // cfg reset with the core domain still in its start state, then the core reset
+      core_inputs_random = 1'b1;
+      cfg_reset_edges(8, 1'b1, 0.01);
+      cfg_wait(10);
+      core_reset_edges(8, 1'b1);
+
+      // the core domain may have raised any event before its reset
+      reg_read(ADDR_STATUS, data, 1'b1);
+      if (data !== 32'h0000_0003)
+        fail($sformatf("STATUS reads %08h in the first cycle after core reset", data));
+      reg_expect(ADDR_CTRL, 32'h0, '1, "(CTRL after core reset)");
+      reg_expect(ADDR_RU_CFG, RU_CFG_RESET, '1, "(RU_CFG after core reset)");
+      reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
+      error_unknown = 32'h1F;
+      check_error("after the core reset, cfg reset first");
+      clear_error();
+      check_error("cleared after both resets");
+    end
+    if (cfg_irq !== 1'b0)
+      fail("cfg_irq set with IRQ_ENABLE 0");
+
+    // the mask is not reset, so it is written whole before the first symbol
+    reconfigure(0, sym_ru_cfg(0));
+    run_series(0, 1);
+    check_mask(0, 256);
+    check_error("after the first symbols");
+  endtask
+
   // decoder ready falling at every phase of the read schedule
   task automatic test_decstall();
     power_on(16, 1'b0);
@@ -1619,6 +1699,7 @@ module tdmap_tb;
       "decstall": test_decstall();
       "regs": test_regs();
       "protocol": test_protocol();
+      "poweron": test_poweron();
       default: fail({"unknown test ", test_name});
     endcase
     if (symbols_started != symbols_out)

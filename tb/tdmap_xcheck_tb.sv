@@ -79,6 +79,15 @@ module tdmap_xcheck_tb;
     forever #2.5 cfg_clk = ~cfg_clk;
   end
 
+  // The RTL assertions wait until the core reset has reached the control registers, because
+  // before that their disable input is unknown.
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b0);
+    repeat (3) @(posedge core_clk);
+    $asserton;
+  end
+
   // resets from power-on, each for its own count of rising edges
   // core_rst_n also spans three cfg_clk edges at its minimum length
   initial begin
