@@ -186,7 +186,7 @@ dict for {sram flops} $sram_flops {
     }
     set parent [[$leaf findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_$sram_index]
-    set net [odb::dbNet_create $block sram_clock_$sram_index]
+    set net [odb::dbNet_create $block sram_clock_net_$sram_index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
