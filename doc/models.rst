@@ -145,9 +145,9 @@ Findings:
   and the input register follow this rule.
 * With neither port stalling, the queue still holds words while a read and a write meet
   in one bank. At this size the depth needed is the room above plus 2 words for D = 2
-  and plus 3 for D = 3. The depth at full size (26 words, "Specification", Write queue)
-  rests on the reference model's full-rate runs, since a model of this size cannot
-  reach it.
+  and plus 3 for D = 3. The depth at full size (20 words with the room threshold at 10,
+  "Specification", Write queue) rests on the reference model's full-rate runs, since
+  a model of this size cannot reach it.
 * The write step of a symbol is the read step of the previous one, and equals its own
   read step times ``ceil(M/2)`` modulo ``W-1``, because ``D * ceil(M/2) = W`` is 1
   modulo ``W-1``.
