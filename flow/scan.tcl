@@ -234,18 +234,43 @@ proc scan_chain_head {block chain} {
     return $net
 }
 
+# Repair may have put buffers or inverters between a flop and the next SI
+# pin, so each link is followed through them.
+proc scan_next_flops {net} {
+    set frontier [list $net]
+    set seen [list $net]
+    set found {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+                continue
+            }
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || $output in $seen} continue
+            lappend seen $output
+            lappend frontier $output
+        }
+    }
+    return $found
+}
+
 proc scan_chain_flops {block chain} {
     set net [scan_chain_head $block $chain]
     set flops {}
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "SI"} continue
-            set next [$iterm getInst]
+        set next [scan_next_flops $net]
+        if {[llength $next] > 1} {
+            error "scan: chain $chain forks after [llength $flops] flops"
         }
-        if {$next eq ""} break
-        lappend flops $next
-        set net [scan_net_of $next QN]
+        if {![llength $next]} break
+        lappend flops [lindex $next 0]
+        set net [scan_net_of [lindex $next 0] QN]
     }
     return $flops
 }
@@ -263,8 +288,11 @@ proc restitch_scan_chains {old_report report} {
     set out [open $report w]
     set links 0
     foreach row $rows {
-        lassign [split $row \t] chain branch
+        lassign [split $row \t] chain branch length
         set flops [scan_chain_flops $block $chain]
+        if {[llength $flops] != $length} {
+            error "scan: chain $chain holds [llength $flops] flops, not the $length that were stitched"
+        }
 
         # flops by leaf net, placed at the net's centre
         set leaves {}
