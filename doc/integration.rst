@@ -1,22 +1,133 @@
 Integration notes
 =================
 
-``tdmap`` is delivered as one hardened block with its routed database, GDS, LEF,
-netlist, the SPEF and Liberty model of each corner, and the constraints of both modes
-(``make gds views`` in ``build/tdmap``). Pins, registers and port behaviour are in
-"Interface".
+``tdmap`` is handed to chip integration as one flat hardened block on ASAP7. It routes
+its signals on M1 to M7 and carries the chip's M8 and M9 power grid over its whole
+area. Pins, registers and the behaviour at the ports are specified in "Interface". The
+layout figures below come from the routed layout of run Closure trees. The block is not
+signed off, and the README lists what is still open.
 
-Placement at the chip level
----------------------------
+Deliverables
+------------
 
-The detector abuts the west edge, where the ``det_`` pins stand on M4 and M6, and the
-decoder the east edge, with the ``dec_`` pins on the same layers. The register port,
-the clocks, the resets and the scan pins are on the south edge on M5 and M7, with
-``core_clk`` at its centre. The block routes signals on M1 to M7 only. M8 and M9 hold
-the chip grid over the block and are part of its database, so the chip's M9 grid must
-be aligned with the block's M9 straps and fed at bumps over them (the IR analysis
-assumes bump sites 50 um apart for each rail, staggered by half a pitch between VDD and
-VSS).
+``make gds views`` builds the deliverables from the checkout into the flow's build
+folder (``FLOW_BUILD``, by default ``build/tdmap``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - file
+     - folder
+     - contents
+   * - ``tdmap.odb``
+     - ``final``
+     - routed and filled database
+   * - ``tdmap.def``
+     - ``final``
+     - DEF of the same database
+   * - ``tdmap.gds``
+     - ``final``
+     - layout with the standard cells merged. The SRAM cells are empty because the kit
+       has no layout for them.
+   * - ``tdmap.lef``
+     - ``views``
+     - abstract with pins and every occupied layer blocked
+   * - ``tdmap.v``
+     - ``views``
+     - netlist without fill cells
+   * - ``tdmap_func.sdc``, ``tdmap_shift.sdc``
+     - ``views``
+     - constraints of both modes, written back against the layout
+   * - ``tdmap_slow.spef``, ``tdmap_fast.spef``, ``tdmap_typical.spef``
+     - ``views``
+     - parasitics
+   * - ``tdmap_slow.lib``, ``tdmap_fast.lib``, ``tdmap_typical.lib``
+     - ``views``
+     - timing models of the functional mode at SS 0.63 V 100 C, FF 0.77 V 0 C and
+       TT 0.70 V 25 C
+   * - ``tdmap.sha256``
+     - ``views``
+     - checksums of the views
+
+The views are written in one session per corner, because with several corners loaded
+the fast model gets the slow clock-to-output. The kit has one set of extraction rules,
+so the three SPEF files come from the same extraction. The Liberty models are written
+from a copy of the functional constraints without ``set_driving_cell``, which would
+otherwise add the input driver's delay to every arc. Their clocks are propagated, so
+the arcs contain the block's own clock latency. Scan shift has no model.
+
+The constraints of the two modes are ``constraints/tdmap_func.sdc`` and
+``constraints/tdmap_shift.sdc``. They take the reference register of each port budget
+from the sign-off command's SDC helpers. The copies in ``views`` are plain SDC with that
+register written out as ``-reference_pin``.
+
+Outline and pins
+----------------
+
+The outline is frozen. The die is 318.924 x 228.42 um with a core margin of 1.08 um on
+every side, which leaves a core of 316.764 x 226.26 um. Its derivation is in
+"Specification", Floorplan. The detector abuts the west edge and the decoder the east
+edge. The register port, clocks, resets, mode pins and scan pins are placed on the
+south edge within 40 um of the spine between the bank pairs. ``core_clk`` is placed at
+the spine's centre, 5 um east of the die's centre line, because the west column is
+10 um wider than the east one.
+
+Pin positions are centres in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 12 30
+
+   * - pins
+     - edge
+     - layers
+     - span
+   * - ``det_data[527:0]``
+     - west, x = 0
+     - M4, M6
+     - y 51.660 to 214.544, none from 91.2 to 137.2 beside the mask macro
+   * - ``det_valid``, ``det_first``, ``det_ready``
+     - west, x = 0
+     - M4, M6
+     - y 83.820 to 85.520
+   * - ``dec_data[479:0]``
+     - east, x = 318.924
+     - M4, M6
+     - y 8.336 to 146.576
+   * - ``dec_valid``, ``dec_first``, ``dec_last``, ``dec_half``, ``dec_ready``
+     - east, x = 318.924
+     - M4, M6
+     - y 86.316 to 90.128
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
+       ``cfg_rdata[31:0]``, ``cfg_irq``, ``cfg_rst_n``
+     - south, y = 0
+     - M5, M7
+     - x 114.540 to 121.932
+   * - ``cfg_clk``, ``test_mode``, ``scan_clk``, ``scan_en``
+     - south, y = 0
+     - M5
+     - x 131.436 to 133.644
+   * - ``scan_out[15:0]``
+     - south, y = 0
+     - M5, M7
+     - x 159.948 to 164.364
+   * - ``core_clk``
+     - south, y = 0
+     - M7
+     - x 164.432
+   * - ``scan_in[15:0]``
+     - south, y = 0
+     - M5, M7
+     - x 212.940 to 213.900
+   * - ``core_rst_n``
+     - south, y = 0
+     - M7
+     - x 214.416
+   * - ``VDD``, ``VSS``
+     - whole area
+     - M9
+     - see `Power`_
 
 Clocks
 ------
@@ -26,38 +137,353 @@ Clocks
 
    * - clock
      - period
-     - relation
+     - source
    * - ``core_clk``
      - 694 ps
-     - synchronous with the detector and decoder, insertion to the port registers as the
-       trunk report gives (about 420 ps at the slow corner, run Own clock trunk)
+     - baseband PLL divider, synchronous with the detector and the decoder
    * - ``cfg_clk``
      - 5.0 ns
-     - asynchronous to ``core_clk``; all crossings pass the register bridge
+     - peripheral clock of the CPU subsystem, asynchronous to ``core_clk``
    * - ``scan_clk``
      - 10 ns
-     - scan shift only, selected by ``test_mode``
+     - tester, selected ahead of both clock trees when ``test_mode`` is 1
 
-The detector and decoder port budgets (280 ps and 310 ps outside the block) are taken
-from the mean clock arrival at the block's port registers, so the chip clock must reach
-the detector's and decoder's port registers at the same mean arrival.
+Every crossing between ``cfg_clk`` and ``core_clk`` passes the register bridge. The
+functional constraints bound those paths to 694 ps without clock latency and do not
+check their hold.
 
-Resets and modes
-----------------
+The ``core_clk`` arrivals below are from the trunk report of run Closure trees, on the
+routed layout with extracted parasitics. They are late rising arrivals from the
+``core_clk`` pin with the 5% derate. The mean over all 41,970 leaves weights the mean of
+each region by its leaf count.
 
-Both resets are active low and asynchronous at the pins. Their minimum lengths are in
-"Interface" (Resets): ``core_rst_n`` for 8 ``core_clk`` and 3 ``cfg_clk`` edges,
-``cfg_rst_n`` for 8 ``cfg_clk`` edges with ``core_clk`` running. In mode ``func``
-``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1, ``scan_clk`` drives
-both clock trees, every clock gate is open, both reset pins are held high, and the 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths and the flops kept
-off the chains (the first stages of the synchronizers) are written by the flow beside
-the placed database.
+.. list-table::
+   :header-rows: 1
+
+   * - arrival from the ``core_clk`` pin (ps)
+     - slow
+     - fast
+   * - regional gate outputs
+     - 119.2 to 126.6
+     - 77.7 to 81.5
+   * - leaves, earliest to latest
+     - 343.4 to 395.9
+     - 226.9 to 261.6
+   * - mean leaf arrival of each region
+     - 364.3 to 373.2
+     - 235.0 to 242.9
+   * - mean leaf arrival over all leaves
+     - 367.4
+     - 239.3
+   * - skew
+     - 52.5
+     - 34.6
+
+The detector and decoder budgets in ``constraints/tdmap_func.sdc`` count from the mean
+arrival of ``core_clk`` at the block's registers. The chip must therefore clock the
+detector's and decoder's port registers at the block's mean leaf arrival of each
+corner. The latest leaf, 395.9 ps at the slow corner, is over the specification's
+380 ps insertion limit, which is still open.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 32 30
+
+   * - mode
+     - constraints
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``constraints/tdmap_func.sdc``
+     - ``core_clk``, ``cfg_clk``, and ``core_clk_input``, ``core_clk_bank0``,
+       ``core_clk_bank1`` and ``core_clk_output`` at the regional gates
+     - ``test_mode`` 0, ``scan_en`` 0, ``scan_in[*]`` 0
+   * - ``shift``
+     - ``constraints/tdmap_shift.sdc``
+     - ``scan_clk``
+     - ``test_mode`` 1, ``scan_en`` 1
+
+In ``func``, ``test_mode`` selects ``core_clk`` and ``cfg_clk`` at the two clock muxes
+and every clock gate follows its enable register. The chip must hold ``scan_in`` at 0
+outside scan. The clocks generated at the regional gates carry ``core_clk`` unchanged,
+so that each branch can be reported alone. In ``shift``, ``scan_clk`` drives both trees
+and every clock gate is open. Capture with ``scan_en`` at 0 is not a constrained mode.
+
+Both modes use a setup uncertainty of 20 ps and a hold uncertainty of 8 ps, a derate
+of 5% on cells and nets, and 10% on the SRAM macros, whose model is typical only.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of its clock at the block's registers.
+Inputs are driven by ``BUFx2_ASAP7_75t_R``.
+
+Mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 10 8 30
+
+   * - ports
+     - clock
+     - input max/min (ps)
+     - output max/min (ps)
+     - load (fF)
+     - note
+   * - ``det_valid``, ``det_first``, ``det_data``
+     - ``core_clk``
+     - 280 / 0
+     -
+     -
+     - the detector abuts the west edge
+   * - ``det_ready``
+     - ``core_clk``
+     -
+     - 280 / 0
+     - 4
+     -
+   * - ``dec_ready``
+     - ``core_clk``
+     - 310 / 0
+     -
+     -
+     -
+   * - ``dec_valid``, ``dec_data``, ``dec_first``, ``dec_last``, ``dec_half``
+     - ``core_clk``
+     -
+     - 310 / 0
+     - 4
+     -
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - 2000 / 0
+     -
+     -
+     - the CPU subsystem takes 2.0 ns of the 5.0 ns period
+   * - ``cfg_ack``, ``cfg_rdata``, ``cfg_irq``
+     - ``cfg_clk``
+     -
+     - 2000 / 0
+     - 10
+     -
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 0
+     -
+     -
+     - asynchronous, bounded to 694 ps from the pin, no hold check
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 0
+     -
+     -
+     - asynchronous, bounded to 5000 ps from the pin, no hold check
+   * - ``scan_out``
+     -
+     -
+     -
+     - 4
+     - constant 0
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     -
+     -
+     -
+     -
+     - constant 0
+
+The bounds on the resets keep ``det_ready`` and ``dec_valid``, or ``cfg_ack`` and
+``cfg_irq``, low within one period of the reset's own clock after the pin falls.
+
+Mode ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 10 8 30
+
+   * - ports
+     - clock
+     - input max/min (ps)
+     - output max/min (ps)
+     - load (fF)
+     - note
+   * - ``scan_in``, ``det_valid``, ``det_first``, ``det_data``, ``dec_ready``,
+       ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``scan_clk``
+     - 2000 / 0
+     -
+     -
+     - the tester drives at a fifth of the period
+   * - every output
+     - ``scan_clk``
+     -
+     - 2000 / 0
+     - 10
+     - the tester samples at a fifth of the period
+   * - ``core_rst_n``, ``cfg_rst_n``
+     -
+     -
+     -
+     -
+     - held high by the tester, bounded to 10,000 ps, no hold check
+   * - ``test_mode``, ``scan_en``
+     -
+     -
+     -
+     -
+     - constant 1
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. The SRAM macros are abstract views
-with typical timing only and no power model beyond their Liberty, so their power and the
-IR drop rest on the figures that sign-off adds (1.8 mW for each bank macro, 0.5 mW for
-the mask macro) and are estimates.
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Rails on M1 and M2
+and straps on M5 to M7 serve the block alone. The M8 and M9 straps belong to the chip's
+grid and are part of the block database. The pins ``VDD`` and ``VSS`` are the M9 straps,
+so the chip's M9 grid must continue them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+     - ``VDD``
+     - ``VSS``
+   * - M8
+     - horizontal, x 2.412 to 317.924
+     - 1.6 um
+     - 25 um
+     - y = 12.93 to 212.93 (9 straps)
+     - y = 7.33 to 207.33 (9 straps)
+   * - M9
+     - vertical, y 1.071 to 227.349
+     - 1.6 um
+     - 25 um
+     - x = 3.212 to 303.212 (13 straps)
+     - x = 15.712 to 315.712 (13 straps)
+
+The static IR analysis feeds the grid at assumed bump sites on the M9 straps. Each rail
+has bumps 50 um apart in both directions. The columns are centred on the die, with
+``VDD`` an eighth of the pitch (6.25 um) west of the centre line and ``VSS`` an eighth
+east of it. Every other column is shifted by half a pitch. This gives 32 sites a rail,
+in 7 columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - column x (um)
+     - rows y on the 1st, 3rd, 5th and 7th column (um)
+     - rows y on the 2nd, 4th and 6th column (um)
+   * - ``VDD``
+     - 3.212, 53.212 and every 50 um to 303.212
+     - 14.21, 64.21, 114.21, 164.21, 214.21
+     - 39.21, 89.21, 139.21, 189.21
+   * - ``VSS``
+     - 15.712, 65.712 and every 50 um to 315.712
+     - 14.21, 64.21, 114.21, 164.21, 214.21
+     - 39.21, 89.21, 139.21, 189.21
+
+If the chip's bumps stand elsewhere, the block's drop must be analysed again at the
+chip's sites.
+
+The SRAM Liberty views carry no power, so the sign-off adds 1.8 mW for each of the 16
+bank macros and 0.5 mW for the mask macro. The SRAM model is typical only, so the IR
+drop, like the timing of every path through an SRAM, is an estimate. The limit of 3%
+per rail holds for the block alone, from its bump sites. The chip's own drop up to
+those sites adds to it and must fit in what is left of the chip's budget.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released through a
+two-stage synchronizer of its own clock. The minimum lengths and the behaviour at the
+pins are specified in "Interface", sections Pins and Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - reset
+     - minimum length
+     - at the ports
+     - seen by the other domain
+   * - ``core_rst_n``
+     - 8 rising edges of ``core_clk`` and 3 rising edges of ``cfg_clk``
+     - ``det_ready`` and ``dec_valid`` fall with the pin, ``dec_first``, ``dec_last``
+       and ``dec_half`` at the second rising ``core_clk`` edge, ``dec_data`` at the
+       third
+     - an access to a core register waits and completes after release, and
+       ``ERROR.CORE_RESET`` is set
+   * - ``cfg_rst_n``
+     - 8 rising edges of ``cfg_clk``, with ``core_clk`` running
+     - ``cfg_ack`` and ``cfg_irq`` fall with the pin
+     - a mask or register access waiting in the core domain is cancelled, and symbols
+       keep flowing
+
+At power-on both resets are asserted together, and both clocks must run while each is
+held for its minimum length. The port of a domain in reset takes no transfer. The first
+access may come in the first cycle after release. The mask contents survive both
+resets. After the two resets overlap, ``ERROR.CORE_RESET`` may read 0 or 1, so
+software clears ``ERROR`` after a reset.
+
+Scan
+----
+
+Every flop but the first stage of each of the eight synchronizers is a scan flop. The
+flops are stitched during placement into 16 chains, each within one clock region, and
+chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A shift runs as follows:
+
+* ``test_mode`` is 1, which selects ``scan_clk`` at both clock muxes.
+* ``scan_en`` is 1, which opens every clock gate, the four regional ones and the 1,277
+  that synthesis inferred.
+* ``core_rst_n`` and ``cfg_rst_n`` are held high.
+* Each rising ``scan_clk`` edge moves every chain by one flop.
+
+Each ``scan_out`` passes an AND with ``test_mode``, so it is 0 in functional mode. The
+kit's scan flop has only a QN output, so every flop passes on the complement of what it
+holds. A chain with an odd count of flops and inverters delivers ``scan_in`` inverted,
+and the scan shift simulation reports the polarity of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock region
+     - flops per chain
+   * - 0
+     - ``cfg_clk``
+     - 139
+   * - 1 to 4
+     - ``bank0``
+     - 3,324
+   * - 5
+     - ``bank0``
+     - 3,320
+   * - 6 to 10
+     - ``bank1``
+     - 2,770
+   * - 11
+     - ``bank1``
+     - 2,766
+   * - 12
+     - ungated ``core_clk``
+     - 378
+   * - 13, 14
+     - ``output``
+     - 2,716
+   * - 15
+     - ``input``
+     - 2,890
+
+The regions differ in size and no chain crosses between them, so the chain lengths
+are unequal, from 139 to 3,324 flops. The shift time follows the longest chain, which
+takes 3,324 cycles (33.2 us at 100 MHz) a load.
+
+The chains are stitched by location after placement and stitched again by clock leaf
+once the tree stands, keeping each chain's flops and ports. The second stitch checks
+that every chain still holds the flops of the first, and the scan shift simulation of
+``make project-checks`` shifts a pattern through every chain of the final netlist.

@@ -56,7 +56,7 @@ the same words.
      - seven beat slots (the port register and a six-entry queue) that drive ``dec_*``
        from registers, and the registered ``out_empty``
    * - sequencer
-     - symbol states, symbol start, per-symbol configuration, stride update, read start,
+     - symbol tracking, symbol start, per-symbol configuration, stride update, read start,
        regional clock enables, error events
    * - register port and bridge
      - ``cfg_clk`` register file, handshake bridge to ``core_clk``, event channel
@@ -413,62 +413,119 @@ Drain on a configuration change
 Update sequence
   Mask and RU changes follow the sequence in "Interface", Configuration and symbol
   boundaries. Clearing ENABLE holds the next beat 0. ``STATUS.INPUT_IDLE`` is the
-  inverse of the sequencer's ``in_busy``, which is set the cycle after ``sym_start``
-  and cleared the cycle after ``sym_in_done``, so it reads 1 once the last tone of the
-  symbol, fill tones included, has left the weighting stages. A mask access waits
-  until ``in_busy`` is 0 and the selector is idle. RU_CFG is one register written
-  whole, so a symbol never sees half of a change. Mask writes with ENABLE set reach a
-  symbol that starts between two of them, which the software sequence avoids.
+  inverse of the sequencer's ``in_busy`` (see "Sequencer"), so it reads 1 once the
+  last tone of the symbol, fill tones included, has left the weighting stages. A mask
+  access waits until ``in_busy`` is 0 and the selector is idle. RU_CFG is one register
+  written whole, so a symbol never sees half of a change. Mask writes with ENABLE set
+  reach a symbol that starts between two of them, which the software sequence avoids.
 
 Sequencer
 ---------
 
-The input side of ``tdmap_seq``:
+``tdmap_seq`` has no state register. It follows each symbol with flags that are set and
+cleared by pulses from the other units, and with three counters. Every one of them is 0
+after reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 14 62
+   :widths: 16 30 30 24
 
-   * - state
+   * - register
+     - set (counters: up)
+     - cleared (counters: down)
+     - meaning
+   * - ``in_busy``
+     - the cycle after ``sym_start``
+     - the cycle after ``sym_in_done``
+     - symbol in the input stage, selector or weighting
+   * - ``wr_busy``
+     - ``sym_start``, which loads ``wr_cfg`` from ``next_cfg``
+     - ``wr_complete``: ``wr_done`` seen from every lane that ``wr_cfg`` names in both
+       streams, and ``mul_busy`` 0
+     - symbol being written
+   * - ``mul_busy``
+     - ``sym_start``
+     - ten cycles later, when ``chain_stride`` is loaded
+     - step multiplication
+   * - ``rd_pending``
+     - ``wr_complete``, which loads ``rd_pending_cfg`` with ``chain_stride`` as its step
+     - ``rd_go``
+     - written symbol waiting to be read
+   * - ``rd_busy``
+     - ``rd_go``: ``rd_pending`` 1, ``rd_busy`` 0, and ``bank0_on``, ``bank1_on`` and
+       ``output_on`` 1
+     - ``rd_complete``: ``rd_done`` seen from every lane that ``rd_cfg`` names
+     - symbol being read
+   * - ``mask_pending``
+     - register access in the mask window
+     - ``mask_done``, or ``reg_cancel`` before ``mask_req`` is raised
+     - mask access waiting or in progress
+   * - ``mask_req``
+     - ``mask_issue``, see the input side below
+     - ``mask_done``
+     - mask access presented to the selector
+   * - ``sym_count``
+     - ``sym_start``
+     - ``out_sym_done``
+     - symbols in the block, ``STATUS.IDLE`` while 0
+   * - ``out_count``
+     - ``rd_go``
+     - ``out_sym_done``
+     - symbols read and not yet through the decoder port
+   * - ``sent_count``
+     - ``out_sym_done``
+     -
+     - ``STATUS[31:16]``
+
+``wr_sym_start`` and ``rd_sym_start`` are ``sym_start`` and ``rd_go`` one cycle later.
+Because ``start_allow`` needs ``wr_busy`` and ``rd_pending`` at 0, the banks hold at most
+one symbol being written and one being read.
+
+On the input side the sequencer flags combine with the framing registers of
+``tdmap_input`` (``run``, set by beat 0 and cleared when beat 1023 is taken, and the
+beat index) into the phases below. ``det_ready`` is registered, so the terms in its
+column are those of the cycle before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 46
+
+   * - phase
+     - signals
      - ``det_ready``
-     - input gate
      - leaves
-   * - IDLE
+   * - closed
+     - ``input_en_next`` 0
      - 0
-     - closed
-     - to WAKE on ``det_valid_seen`` with ENABLE, or a mask request
-   * - WAKE
+     - when ``input_busy`` rises on ``det_valid_seen`` while ``start_allow`` is 1, or on
+       ``mask_pending``
+   * - mask access
+     - ``mask_pending`` 1, ``in_busy`` 0
      - 0
-     - opening
-     - after 2 cycles, to MASK if a mask access waits, else READY
-   * - MASK
-     - 0
-     - open
-     - on ``mask_done``, to READY or IDLE
-   * - READY
-     - ``start_allow``
-     - open
-     - to RUN when beat 0 is taken, or to IDLE with no ``det_valid_seen`` and nothing
-       in the selector. A beat with ``det_first`` 0 is dropped with FIRST_LATE, and the
-       state stays.
-   * - RUN
-     - ``bank_room``
-     - open
-     - to TAIL when beat 1023 is taken, or to FILL with FIRST_EARLY when ``det_first``
+     - on ``mask_done``. ``mask_req`` is raised once ``sel_idle`` and ``input_on`` are 1,
+       ``sym_start`` and ``reg_cancel`` are 0, and ``start_allow`` has been 0 for four
+       cycles (``allow_quiet``).
+   * - beat 0
+     - ``start_allow`` 1, ``run`` 0
+     - ``start_allow``, ``select_free`` and no ``mask_req``
+     - to run when beat 0 is taken. It reaches the selector with ``sym_start``. A beat
+       with ``det_first`` 0 is dropped with FIRST_LATE, and the phase stays. Without
+       ``det_valid_seen`` the gate closes as given in "Clocks".
+   * - run
+     - ``run`` 1, ``in_busy`` 1
+     - ``room`` (``bank_room`` of every lane)
+     - to drain when beat 1023 is taken, or to fill with FIRST_EARLY when ``det_first``
        is 1 at beat ``k`` > 0
-   * - FILL
+   * - fill
+     - beat 0 of the next symbol held in the input queue
      - 0
-     - open
-     - to TAIL once beats ``k`` to 1023 are filled with zero LLRs
-   * - TAIL
+     - to drain once bins ``k`` to 1023 are given to the selector as zero beats
+       (``beat_zero``). The held beat starts its symbol at the next ``start_allow``,
+       and the run phase goes on from beat 1.
+   * - drain
+     - ``in_busy`` 1, ``run`` 0
      - 0
-     - open
-     - to READY on ``sym_in_done``, after the selector's fill tones
-
-The read side keeps a two-entry list of symbols in the banks. The older entry is read
-once every active lane has sent ``wr_done`` for it and the read before it has ended
-(``rd_done`` of every active lane); it is retired at ``out_sym_done``, which also
-counts ``STATUS[31:16]``.
+     - when ``sym_in_done`` clears ``in_busy``, after the selector's fill tones
 
 Errors are events and never stop the flow of symbols:
 
@@ -511,16 +568,18 @@ port.
      - cleared
    * - ``u_cg_input``
      - input registers, selector, mask macro, weighting
-     - WAKE entered (``det_valid_seen`` or a mask request)
-     - IDLE entered: selector idle, nothing in the weighting stages, no mask request
+     - ``input_busy``: ``det_valid_seen`` with ``start_allow``, ``sym_start``,
+       ``in_busy``, ``mask_pending``, or ``sel_idle`` 0
+     - 7 cycles after ``input_busy`` falls (``input_tail``)
    * - ``u_cg_bank0``, ``u_cg_bank1``
      - stream 0 or 1 bank controllers and banks
-     - beat 0 taken
-     - no symbol in the banks and every write queue empty
+     - ``bank_busy``: ``sym_start``, ``wr_busy``, ``rd_pending`` or ``rd_busy``
+     - 4 cycles after ``bank_busy`` falls (``bank_tail``)
    * - ``u_cg_output``
      - deparser, output buffer
-     - one cycle before ``rd_sym_start``
-     - ``out_empty`` and no symbol waiting to be read
+     - ``output_busy``: ``rd_pending``, ``rd_busy``, ``out_count`` above 0, or
+       ``out_empty`` 0
+     - 4 cycles after ``output_busy`` falls (``output_tail``)
 
 Enables
   Each enable register drives its gate directly, with no logic between, because the
@@ -536,6 +595,8 @@ Open and close
   gate closes, the next cycle reopens the gate and the beat waits with ``det_ready`` 0.
   The output gate closes only after the registered ``out_empty`` has been 1, so
   ``dec_valid`` is 0 when it stops. A mask access opens the input gate like a symbol.
+  The input gate also stays open until ``sel_idle`` is 1, because the selector primes
+  its mask word on the gated clock after reset and after every mask access.
 
 Test
   The gates' test enable is ``scan_en``. In mode ``shift`` every gate is open and both
@@ -562,8 +623,9 @@ registers, and the tester holds both pins high.
      - this domain
      - other domain
    * - ``core_rst_n``
-     - symbols lost, sequencer to IDLE, ``CTRL`` and ``RU_CFG`` to reset, layout
-       restarts with ``w = 1``, gate enables to 1 and back to 0 once idle after release
+     - symbols lost, sequencer flags and counters to 0, ``CTRL`` and ``RU_CFG`` to
+       reset, layout restarts with ``w = 1``, gate enables to 1 and back to 0 once idle
+       after release
      - a request waiting in the bridge is taken after release, and an access in flight
        whose acknowledge was lost is carried out again (every core access can be
        repeated). CORE_RESET is sent once after release.
