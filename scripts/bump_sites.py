@@ -7,12 +7,15 @@ PITCH = 50.0
 TOLERANCE = 0.005
 
 
-def straps(text, net):
+def straps(text, net, layer="M9"):
     body = re.search(rf"^\s+- {net} .*?;\s*$", text[text.index("SPECIALNETS"):], re.S | re.M).group(0)
     found = []
-    for x1, y1, x2, y2 in re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", body):
-        found.append((int(x1) / 1000, int(y1) / 1000, int(y2) / 1000))
-    return sorted(found)
+    for x1, y1, x2, y2 in re.findall(rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", body):
+        if layer == "M9":
+            found.append((int(x1) / 1000, int(y1) / 1000, int(y2) / 1000))
+        else:
+            found.append(int(y1) / 1000)
+    return sorted(set(found))
 
 
 def main(path):
@@ -26,8 +29,9 @@ def main(path):
     # columns centred on the die, VDD an eighth of a pitch west of the centre and VSS an eighth east
     for net, shift in (("VDD", -PITCH / 8), ("VSS", PITCH / 8)):
         columns = straps(text, net)
-        if not columns:
-            sys.exit(f"bump_sites: no M9 straps of {net} in {path}")
+        rows = straps(text, net, "M8")
+        if not columns or not rows:
+            sys.exit(f"bump_sites: no M9 or no M8 straps of {net} in {path}")
         first = (width / 2 + shift) % PITCH
         sites = []
         index = 0
@@ -38,11 +42,14 @@ def main(path):
                 sys.exit(f"bump_sites: no M9 strap of {net} under the bump column at x = {x:.3f} um")
             _, low, high = strap[0]
 
-            # rows centred on the die, every other column staggered by half a pitch
+            # Rows follow the die's centre line, every other column staggered by half
+            # a pitch, and each bump sits where its column crosses an M8 strap of its
+            # own rail. Half a strap pitch away, the thin M9 alone added about 12 mV.
             y = (height / 2 + (PITCH / 2 if index % 2 else 0)) % PITCH
             while y < height:
-                if low <= y <= high:
-                    sites.append(f'["M9", {x:.3f}, {y:.3f}]')
+                row = min(rows, key=lambda strap: abs(strap - y))
+                if low <= row <= high:
+                    sites.append(f'["M9", {x:.3f}, {row:.3f}]')
                 y += PITCH
             index += 1
             x += PITCH

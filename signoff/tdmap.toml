@@ -58,8 +58,9 @@ reason = "held stable under the request, the acknowledge or the event request, a
 
 # Bumps of the chip grid, written by scripts/bump_sites.py from the final DEF:
 # 50 um apart for each rail in both directions, every other column staggered
-# by half a pitch, and the columns centred on the die with VDD an eighth of a
-# pitch west of the centre line and VSS an eighth east of it.
+# by half a pitch, the columns centred on the die with VDD an eighth of a
+# pitch west of the centre line and VSS an eighth east of it, and each bump
+# on a crossing of its rail's M9 and M8 straps.
 [power]
-sources.VDD = [["M9", 3.212, 14.210], ["M9", 3.212, 64.210], ["M9", 3.212, 114.210], ["M9", 3.212, 164.210], ["M9", 3.212, 214.210], ["M9", 53.212, 39.210], ["M9", 53.212, 89.210], ["M9", 53.212, 139.210], ["M9", 53.212, 189.210], ["M9", 103.212, 14.210], ["M9", 103.212, 64.210], ["M9", 103.212, 114.210], ["M9", 103.212, 164.210], ["M9", 103.212, 214.210], ["M9", 153.212, 39.210], ["M9", 153.212, 89.210], ["M9", 153.212, 139.210], ["M9", 153.212, 189.210], ["M9", 203.212, 14.210], ["M9", 203.212, 64.210], ["M9", 203.212, 114.210], ["M9", 203.212, 164.210], ["M9", 203.212, 214.210], ["M9", 253.212, 39.210], ["M9", 253.212, 89.210], ["M9", 253.212, 139.210], ["M9", 253.212, 189.210], ["M9", 303.212, 14.210], ["M9", 303.212, 64.210], ["M9", 303.212, 114.210], ["M9", 303.212, 164.210], ["M9", 303.212, 214.210]]
-sources.VSS = [["M9", 15.712, 14.210], ["M9", 15.712, 64.210], ["M9", 15.712, 114.210], ["M9", 15.712, 164.210], ["M9", 15.712, 214.210], ["M9", 65.712, 39.210], ["M9", 65.712, 89.210], ["M9", 65.712, 139.210], ["M9", 65.712, 189.210], ["M9", 115.712, 14.210], ["M9", 115.712, 64.210], ["M9", 115.712, 114.210], ["M9", 115.712, 164.210], ["M9", 115.712, 214.210], ["M9", 165.712, 39.210], ["M9", 165.712, 89.210], ["M9", 165.712, 139.210], ["M9", 165.712, 189.210], ["M9", 215.712, 14.210], ["M9", 215.712, 64.210], ["M9", 215.712, 114.210], ["M9", 215.712, 164.210], ["M9", 215.712, 214.210], ["M9", 265.712, 39.210], ["M9", 265.712, 89.210], ["M9", 265.712, 139.210], ["M9", 265.712, 189.210], ["M9", 315.712, 14.210], ["M9", 315.712, 64.210], ["M9", 315.712, 114.210], ["M9", 315.712, 164.210], ["M9", 315.712, 214.210]]
+sources.VDD = [["M9", 3.212, 12.930], ["M9", 3.212, 62.930], ["M9", 3.212, 112.930], ["M9", 3.212, 162.930], ["M9", 3.212, 212.930], ["M9", 53.212, 37.930], ["M9", 53.212, 87.930], ["M9", 53.212, 137.930], ["M9", 53.212, 187.930], ["M9", 103.212, 12.930], ["M9", 103.212, 62.930], ["M9", 103.212, 112.930], ["M9", 103.212, 162.930], ["M9", 103.212, 212.930], ["M9", 153.212, 37.930], ["M9", 153.212, 87.930], ["M9", 153.212, 137.930], ["M9", 153.212, 187.930], ["M9", 203.212, 12.930], ["M9", 203.212, 62.930], ["M9", 203.212, 112.930], ["M9", 203.212, 162.930], ["M9", 203.212, 212.930], ["M9", 253.212, 37.930], ["M9", 253.212, 87.930], ["M9", 253.212, 137.930], ["M9", 253.212, 187.930], ["M9", 303.212, 12.930], ["M9", 303.212, 62.930], ["M9", 303.212, 112.930], ["M9", 303.212, 162.930], ["M9", 303.212, 212.930]]
+sources.VSS = [["M9", 15.712, 7.330], ["M9", 15.712, 57.330], ["M9", 15.712, 107.330], ["M9", 15.712, 157.330], ["M9", 15.712, 207.330], ["M9", 65.712, 32.330], ["M9", 65.712, 82.330], ["M9", 65.712, 132.330], ["M9", 65.712, 182.330], ["M9", 115.712, 7.330], ["M9", 115.712, 57.330], ["M9", 115.712, 107.330], ["M9", 115.712, 157.330], ["M9", 115.712, 207.330], ["M9", 165.712, 32.330], ["M9", 165.712, 82.330], ["M9", 165.712, 132.330], ["M9", 165.712, 182.330], ["M9", 215.712, 7.330], ["M9", 215.712, 57.330], ["M9", 215.712, 107.330], ["M9", 215.712, 157.330], ["M9", 215.712, 207.330], ["M9", 265.712, 32.330], ["M9", 265.712, 82.330], ["M9", 265.712, 132.330], ["M9", 265.712, 182.330], ["M9", 315.712, 7.330], ["M9", 315.712, 57.330], ["M9", 315.712, 107.330], ["M9", 315.712, 157.330], ["M9", 315.712, 207.330]]
