@@ -11,7 +11,7 @@ CHECK_NETLIST ?= $(CHECK_BUILD)/tdmap.v
 # and earlier ones get estimated parasitics, which marks the figure as an estimate.
 CHECK_SPEF ?= $(if $(filter route final,$(CHECK_STAGE)),extract,)
 CHECK_CORNER ?= TT
-CHECK_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
+CHECK_CHAINS ?= $(FLOW_BUILD)/cts/scan_chains.txt
 CHECK_CUT_CHAIN ?= 7
 CHECK_AFFINITY = taskset -c $(CHECK_CPUS)
 
