@@ -84,9 +84,10 @@ test or run that does not exist yet is marked planned.
      - SRAM power is counted twice in the IR analysis, and point feeds every 50 um drop
        about 4.6%.
      - minor
-     - Kept as a conservative figure; feeds over the bump footprints, straps sized from
-       the first drop map.
-     - not yet measured: the IR check of sign-off run so1 ended in an error on stale bump sites (runs/first-signoff.rst)
+     - Kept as a conservative figure. Bump columns centred on the die, each bump on a
+       crossing of its rail's M9 and M8 straps.
+     - sign-off run so3: VDD 0.93%, VSS 1.00% (runs/third-signoff.rst); so2 had VDD at
+       3.22% with the bump columns off centre
    * - R11
      - Three tone lanes cost nearly the area of four for the throughput of two.
      - minor

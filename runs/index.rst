@@ -104,3 +104,19 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      -
      -
+   * - `Closure trees <closure.rst>`_
+     - detailed route and fill, three clock tree structures, trunk on the final database
+     - 11.0 (slow, flow)
+     -
+     - 3.8 (fast, flow)
+     - 269 gcell edges over the adjusted capacity, none over tracks
+     - 0
+     - 119,617 cells, 72,849 die
+   * - `Third whole sign-off (so3) <third-signoff.rst>`_
+     - sign-off of the Closure trees layout, SIGNOFF PASS, 28 checks passed
+     - 15.2 (func SS), shift hold 1.1
+     -
+     - 1.4 (func FF)
+     -
+     - 0 DRC markers judged, 0 router violations
+     - 119,617 cells, 72,849 die

@@ -1,0 +1,20 @@
+name,figure,value
+tdmap,bench_busy_end_ns,17313.6
+tdmap,bench_busy_start_ns,14433.5
+tdmap,bench_cycles_per_symbol,1038
+tdmap,bench_idle_end_ns,21088.2
+tdmap,bench_idle_start_ns,18312.2
+tdmap,cell_area_um2,24781.9
+tdmap,core_area_um2,71671
+tdmap,die_area_um2,72848.6
+tdmap,die_aspect,1.39622
+tdmap,excepted_endpoints,198
+tdmap,exceptions,14
+tdmap,hold_slack_ns,0.001134
+tdmap,max_delays_ns,15.694
+tdmap,period_ns,0.694
+tdmap,power_mw,71.0464
+tdmap,setup_slack_ns,0.01515
+tdmap,synth_cells,92130
+tdmap,timed_endpoints,176142
+tdmap,wire_length_um,1.23007e+06
