@@ -152,8 +152,8 @@ Every crossing between ``cfg_clk`` and ``core_clk`` passes the register bridge. 
 functional constraints bound those paths to 694 ps without clock latency and do not
 check their hold.
 
-The ``core_clk`` arrivals below are from the trunk report of run Closure trees, on the
-routed layout with extracted parasitics. They are late rising arrivals from the
+The ``core_clk`` arrivals below are from the trunk report on the final database of
+sign-off run so3 (``runs/trunk-final.txt``), with extracted parasitics. They are late rising arrivals from the
 ``core_clk`` pin with the 5% derate. The mean over all 41,970 leaves weights the mean of
 each region by its leaf count.
 
@@ -164,25 +164,25 @@ each region by its leaf count.
      - slow
      - fast
    * - regional gate outputs
-     - 119.2 to 126.6
-     - 77.7 to 81.5
+     - 119.6 to 127.2
+     - 78.0 to 81.9
    * - leaves, earliest to latest
-     - 343.4 to 395.9
-     - 226.9 to 261.6
+     - 343.6 to 395.6
+     - 226.8 to 260.3
    * - mean leaf arrival of each region
-     - 364.3 to 373.2
-     - 235.0 to 242.9
+     - 365.3 to 374.7
+     - 235.7 to 242.3
    * - mean leaf arrival over all leaves
-     - 367.4
-     - 239.3
+     - 367.7
+     - 239.6
    * - skew
-     - 52.5
-     - 34.6
+     - 52.0
+     - 33.4
 
 The detector and decoder budgets in ``constraints/tdmap_func.sdc`` count from the mean
 arrival of ``core_clk`` at the block's registers. The chip must therefore clock the
 detector's and decoder's port registers at the block's mean leaf arrival of each
-corner. The latest leaf, 395.9 ps at the slow corner, is over the specification's
+corner. The latest leaf, 395.6 ps at the slow corner, is over the specification's
 380 ps insertion limit, which is still open.
 
 Modes
