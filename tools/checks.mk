@@ -39,7 +39,7 @@ check-netlist:
 	@if [ "$(CHECK_NETLIST)" = "$(CHECK_BUILD)/tdmap.v" ] && ! [ $(CHECK_NETLIST) -nt $(CHECK_DEF) ]; then \
 		echo "netlist of $(CHECK_DEF)"; \
 		CHECK_STEP=netlist CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) \
-			$(CHECK_AFFINITY) openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/idle_ratio.tcl \
+			$(CHECK_AFFINITY) $(LAYOUT_TOOL) -no_splash -exit -threads $(CHECK_THREADS) scripts/idle_ratio.tcl \
 			> $(CHECK_BUILD)/netlist.log 2>&1 || { tail -20 $(CHECK_BUILD)/netlist.log; exit 1; }; \
 	fi
 	@test -f $(CHECK_NETLIST) || { echo "$(CHECK_NETLIST) does not exist"; exit 1; }
@@ -56,7 +56,7 @@ idle-ratio: check-netlist $(CHECK_CELL_MODELS)
 		--run "$(CHECK_SIM) -initreg random:$(CHECK_POWER_SEED) $(CHECK_MACROS) $(CHECK_NETLIST) tb/tdmap_tb.sv tests/power/tdmap_power_tb.sv \
 			--top tdmap_power_tb +test=workload +period_ns=0.694" \
 		--window "--activity {saif} --activity-scope tdmap_power_tb.bench.dut --activity-from {from_ps} +stop_ns={to_ns}" \
-		--power "$(CHECK_AFFINITY) openroad -no_splash -exit -threads $(CHECK_THREADS)"
+		--power "$(CHECK_AFFINITY) $(LAYOUT_TOOL) -no_splash -exit -threads $(CHECK_THREADS)"
 
 # pattern through every chain at its length
 CHECK_SCAN_RUN = $(CHECK_SIM) $(CHECK_MACROS) {netlist} tests/scan/tdmap_scan_tb.sv --top tdmap_scan_tb +chains={table}
