@@ -13,7 +13,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trunk ci-flow check early picture ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trunk trunk-line ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -29,7 +29,7 @@ endef
 # synthesis
 SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json
 $(STAMPS)/synth.sha: FORCE
-	$(call stage_hash,$(SYNTH_INPUTS),$(SYNTH_TOOL))
+	$(call stage_hash,$(SYNTH_INPUTS),$(SYNTH_STAMP))
 
 $(FLOW_BUILD)/synth/tdmap.v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)/stages
@@ -41,7 +41,7 @@ synth: $(FLOW_BUILD)/synth/tdmap.v
 # floorplan: die, macros, pins, rows, tracks and taps
 FLOORPLAN_INPUTS := $(FLOW_BUILD)/synth/tdmap.v $(FUNC_SDC) $(FLOW_LIBRARY) flow/floorplan.tcl
 $(STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/synth/tdmap.v
-	$(call stage_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_TOOL))
+	$(call stage_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_STAMP))
 
 $(FLOW_BUILD)/floorplan/tdmap.odb: $(STAMPS)/floorplan.sha $(FLOW_BUILD)/synth/tdmap.v
 	@mkdir -p $(@D)
@@ -52,7 +52,7 @@ floorplan: $(FLOW_BUILD)/floorplan/tdmap.odb
 # power grid
 PDN_INPUTS := $(FLOW_BUILD)/floorplan/tdmap.def $(FLOW_LIBRARY) flow/pdn.tcl
 $(STAMPS)/pdn.sha: FORCE $(FLOW_BUILD)/floorplan/tdmap.odb
-	$(call stage_hash,$(PDN_INPUTS),$(LAYOUT_TOOL))
+	$(call stage_hash,$(PDN_INPUTS),$(LAYOUT_STAMP))
 
 $(FLOW_BUILD)/pdn/tdmap.odb: $(STAMPS)/pdn.sha $(FLOW_BUILD)/floorplan/tdmap.odb
 	@mkdir -p $(@D)
@@ -63,7 +63,7 @@ pdn: $(FLOW_BUILD)/pdn/tdmap.odb
 # placement with scan
 PLACE_INPUTS := $(FLOW_BUILD)/pdn/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl
 $(STAMPS)/place.sha: FORCE $(FLOW_BUILD)/pdn/tdmap.odb
-	$(call stage_hash,$(PLACE_INPUTS),$(LAYOUT_TOOL))
+	$(call stage_hash,$(PLACE_INPUTS),$(LAYOUT_STAMP))
 
 $(FLOW_BUILD)/place/tdmap.odb: $(STAMPS)/place.sha $(FLOW_BUILD)/pdn/tdmap.odb
 	@mkdir -p $(@D)
@@ -74,7 +74,7 @@ place: $(FLOW_BUILD)/place/tdmap.odb
 # clock tree, then timing repair at both corners and shift hold
 CTS_INPUTS := $(FLOW_BUILD)/place/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) constraints/tdmap_shift_flow.sdc $(FLOW_LIBRARY) flow/cts.tcl flow/scan.tcl
 $(STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/place/tdmap.odb
-	$(call stage_hash,$(CTS_INPUTS),$(LAYOUT_TOOL))
+	$(call stage_hash,$(CTS_INPUTS),$(LAYOUT_STAMP))
 
 $(FLOW_BUILD)/cts/tdmap.odb: $(STAMPS)/cts.sha $(FLOW_BUILD)/place/tdmap.odb
 	@mkdir -p $(@D)
@@ -87,7 +87,7 @@ cts: $(FLOW_BUILD)/cts/tdmap.odb
 define layout_stage
 $(1)_INPUTS := $(FLOW_BUILD)/$(2)/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/$(1).tcl $(3)
 $(STAMPS)/$(1).sha: FORCE $(FLOW_BUILD)/$(2)/tdmap.odb
-	$$(call stage_hash,$$($(1)_INPUTS),$(LAYOUT_TOOL))
+	$$(call stage_hash,$$($(1)_INPUTS),$(LAYOUT_STAMP))
 
 $(FLOW_BUILD)/$(1)/tdmap.odb: $(STAMPS)/$(1).sha $(FLOW_BUILD)/$(2)/tdmap.odb
 	@mkdir -p $$(@D)
@@ -122,7 +122,7 @@ VIEW_FILES := tdmap.lef tdmap.v tdmap_func.sdc tdmap_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),tdmap_$(corner).spef tdmap_$(corner).lib)
 VIEWS_INPUTS := $(FLOW_BUILD)/final/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
 $(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/final/tdmap.odb
-	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_TOOL))
+	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_STAMP))
 
 # The timing models are written from a copy of the functional constraints
 # without set_driving_cell, which would add the input driver's delay to every arc.
@@ -154,6 +154,12 @@ trunk: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 		$(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.log scripts/trunk_report.tcl > /dev/null \
 		|| { sed -n '/^Clock trunk/,$$p' $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.rpt; exit 1; }
 	cat $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.rpt
+
+# delays along the trunk's lines to each regional gate, pin by pin
+trunk-line: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
+	TRUNK_STAGE=$(TRUNK_STAGE) $(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.log scripts/trunk_line.tcl \
+		> $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt || { tail -20 $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.log; exit 1; }
+	grep -c "^trunk cell" $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt
 
 # the flow of every landing: through detailed routing, then the flow's own check
 ci-flow: $(FLOW_BUILD)/route/tdmap.odb

@@ -37,10 +37,19 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_flops] SRAM clock pins taken off the tree"
 
 # trunk
-# A root buffer beside the scan mux drives the M7 trunk north to a second
-# buffer at the trunk end, which feeds the four regional gates and the root of
-# the ungated tree. The tree builder is then run only below these cells, so
-# that it cannot delay one gate against another.
+# The trunk branches at a root buffer beside the scan mux into one line for
+# each region and one for the ungated tree, each with repeaters at most
+# trunk_repeater_distance apart (at least one), so that no line loads
+# another and each arrives in the gates' window. A region named in
+# trunk_tap_regions ends its line at its own tap, the point from which the
+# farthest of its clock pins is nearest (the middle of their spread along x+y
+# and x-y); the others end at the trunk end, trunk_end_height north of the
+# root in the channel between the SRAM rows, where most of the bank logic
+# lies. Each regional gate stands at the end of its line. Regions named in
+# trunk_split_regions get a buffer for each half of their clock pins, at
+# trunk_split_height. runs/trunk-taps.rst gives what each choice measured.
+# The tree builder is then run only below these cells, so that it cannot
+# delay one gate against another.
 # The clock muxes and regional gates take their SLVT twins, which keep the
 # function and pins and cut about 15 ps from the trunk.
 set db [ord::get_db]
@@ -48,62 +57,194 @@ foreach name {u_clocks.u_mux_core.u_cell u_clocks.u_mux_cfg.u_cell} {
     [$block findInst $name] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 }
 foreach branch {input bank0 bank1 output} {
-    [$block findInst u_clocks.u_cg_$branch.u_cell] swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    [$block findInst u_clocks.u_cg_$branch.u_cell] swapMaster [$db findMaster $regional_gate]
+}
+set um [expr {double($units)}]
+
+# place of a clock pin: the pin's centre on a macro, else its cell's origin
+proc sink_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [pin_centre $iterm]
+    }
+    [$iterm getInst] getLocation
+}
+
+# the point whose greatest Manhattan distance to the given points is least
+proc minimax_centre {points} {
+    set us [lmap point $points { expr {[lindex $point 0] + [lindex $point 1]} }]
+    set vs [lmap point $points { expr {[lindex $point 0] - [lindex $point 1]} }]
+    set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+    set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+    list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}] [expr {([tcl::mathfunc::max {*}$us] - [tcl::mathfunc::min {*}$us]) / 2}]
 }
 
 set mux [$block findInst u_clocks.u_mux_core.u_cell]
 set mux_net [[$mux findITerm Y] getNet]
-set gate_pins {}
-set gate_x 0
-set gate_y 0
-foreach branch {input bank0 bank1 output} {
-    set gate [$block findInst u_clocks.u_cg_$branch.u_cell]
-    lappend gate_pins [$gate findITerm CLK]
-    lassign [$gate getLocation] x y
-    incr gate_x $x
-    incr gate_y $y
-}
-set gate_x [expr {$gate_x / 4}]
-set gate_y [expr {$gate_y / 4}]
 lassign [$mux getLocation] mux_x mux_y
-
-set gate_names [lmap iterm $gate_pins { string cat [[$iterm getInst] getName] / CLK }]
-set ungated_pins {}
-foreach pin [get_pins -of_objects [get_nets [$mux_net getName]] -filter "direction == input"] {
-    if {[get_full_name $pin] in $gate_names} continue
-    lappend ungated_pins $pin
+set gates {}
+foreach branch {input bank0 bank1 output} {
+    dict set gates $branch [$block findInst u_clocks.u_cg_$branch.u_cell]
 }
-puts "cts: [llength $ungated_pins] ungated clock pins on the trunk"
 
-set um [expr {double($units)}]
-insert_buffer -net [$mux_net getName] -buffer_cell $clock_root_buffer \
-    -location [list [expr {$mux_x / $um}] [expr {$mux_y / $um + 0.54}]] \
-    -buffer_name trunk_root -net_name trunk_root
-set root [[[[$block findInst u_clocks.u_mux_core.u_cell] findITerm Y] getNet] getITerms]
-set root_buffer [lindex [lmap iterm $root {
+# sinks of each line: a gate's clock pins, with its region's SRAMs, and the
+# clock pins on the mux net that no gate stands in front of
+set sinks {}
+dict for {branch gate} $gates {
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} { lappend points [sink_point $iterm] }
+    }
+    dict for {sram flops} $sram_flops {
+        set flop_net [[[lindex $flops 0] findITerm CLK] getNet]
+        if {$flop_net eq [[$gate findITerm GCLK] getNet]} { lappend points [pin_centre [$sram findITerm clk]] }
+    }
+    dict set sinks $branch $points
+}
+set ungated_iterms {}
+set points {}
+foreach iterm [$mux_net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    $iterm getInst
-}] 0]
-insert_buffer -net [[[$root_buffer findITerm Y] getNet] getName] -buffer_cell $clock_root_buffer \
-    -location [list [expr {$gate_x / $um}] [expr {$gate_y / $um - 0.54}]] \
-    -buffer_name trunk_end -net_name trunk_end
-set trunk_wire [[$root_buffer findITerm Y] getNet]
-set end_buffer [lindex [lmap iterm [$trunk_wire getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm getInst
-}] 0]
-set end_net [[$end_buffer findITerm Y] getNet]
-set ungated_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $ungated_pins \
-    -location [list [expr {$gate_x / $um + 3.0}] [expr {$gate_y / $um - 0.54}]] \
-    -buffer_name ungated_root -net_name ungated_root]
-set ungated_buffer [$block findInst [get_full_name $ungated_buffer]]
-set ungated_net [[$ungated_buffer findITerm Y] getNet]
+    if {[$iterm getInst] in [dict values $gates]} continue
+    lappend ungated_iterms $iterm
+    lappend points [sink_point $iterm]
+}
+dict set sinks ungated $points
+puts "cts: [llength $ungated_iterms] ungated clock pins on the trunk"
+
+# root buffer
+set root_buffer [odb::dbInst_create $block [$db findMaster $trunk_root_buffer] trunk_root]
+set root_net [odb::dbNet_create $block trunk_root_net]
+$root_net setSigType CLOCK
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation $mux_x [expr {$mux_y + round(0.54 * $um)}]
+$root_buffer setPlacementStatus PLACED
+set trunk_cells [list $root_buffer]
+set trunk_nets [list $root_net]
+set trunk_x $mux_x
+set trunk_y [expr {$mux_y + round(0.54 * $um)}]
+
+# A point along the line from the root north to the tap's height, then east
+# or west to the tap, at a given length from the root.
+proc line_point {tap_x tap_y length} {
+    global trunk_x trunk_y
+    set rise [expr {abs($tap_y - $trunk_y)}]
+    if {$length <= $rise} {
+        return [list $trunk_x [expr {$trunk_y + ($tap_y > $trunk_y ? $length : -$length)}]]
+    }
+    set run [expr {$length - $rise}]
+    list [expr {$trunk_x + ($tap_x > $trunk_x ? $run : -$run)}] $tap_y
+}
+
+set taps {}
+foreach branch {input bank0 bank1 output ungated} {
+    lassign [minimax_centre [dict get $sinks $branch]] tap_x tap_y radius
+    if {$branch ni $trunk_tap_regions} {
+        set tap_x $trunk_x
+        set tap_y [expr {$trunk_y + round($trunk_end_height * $um)}]
+    }
+    set tap_x [expr {round($tap_x)}]
+    set tap_y [expr {round($tap_y)}]
+    set length [expr {abs($tap_x - $trunk_x) + abs($tap_y - $trunk_y)}]
+    set repeaters [expr {max(1, int(ceil($length / ($trunk_repeater_distance * $um))) - 1)}]
+    set net $root_net
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set repeater [odb::dbInst_create $block [$db findMaster $trunk_repeater] trunk_${branch}_$index]
+        lassign [line_point $tap_x $tap_y [expr {$length * $index / ($repeaters + 1)}]] x y
+        $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block trunk_${branch}_net_$index]
+        $net setSigType CLOCK
+        [$repeater findITerm Y] connect $net
+        lappend trunk_cells $repeater
+        lappend trunk_nets $net
+    }
+    if {$branch eq "ungated"} {
+        set ungated_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ungated_root]
+        [$ungated_buffer findITerm A] connect $net
+        set ungated_net [odb::dbNet_create $block ungated_root_net]
+        $ungated_net setSigType CLOCK
+        [$ungated_buffer findITerm Y] connect $ungated_net
+        foreach iterm $ungated_iterms {
+            $iterm disconnect
+            $iterm connect $ungated_net
+        }
+        set tap_cell $ungated_buffer
+        lappend trunk_cells $ungated_buffer
+    } else {
+        set tap_cell [dict get $gates $branch]
+        set clock_pin [$tap_cell findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend trunk_cells $tap_cell
+    }
+    $tap_cell setPlacementStatus PLACED
+    $tap_cell setLocation $tap_x $tap_y
+    dict set taps $branch [list $tap_x $tap_y]
+    puts [format "cts: tap %s at %.1f %.1f, %.1f um of line from the root, %d repeaters, farthest clock pin %.1f um from the tap" \
+        $branch [expr {$tap_x / $um}] [expr {$tap_y / $um}] [expr {$length / $um}] $repeaters [expr {$radius / $um}]]
+}
+
+# Regions whose leaves span the die's width get two more taps, one at the
+# middle of each half of the region's clock pins, each with a buffer that the
+# gate drives, so that each half's tree starts at the middle of its leaves.
+set split_nets {}
+foreach branch $trunk_split_regions {
+    set gate [dict get $gates $branch]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    lassign [dict get $taps $branch] tap_x tap_y
+    set halves {}
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [sink_point $iterm] x y
+        dict lappend halves [expr {$x < $tap_x ? "west" : "east"}] $iterm
+    }
+    dict for {half iterms} $halves {
+        lassign [minimax_centre [lmap iterm $iterms { sink_point $iterm }]] x y radius
+        if {$trunk_split_height ne ""} {
+            set y [expr {$trunk_split_height * $um}]
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $trunk_repeater] trunk_${branch}_$half]
+        set net [odb::dbNet_create $block trunk_${branch}_${half}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend trunk_cells $buffer
+        lappend trunk_nets $gate_net
+        dict set split_nets $branch $half $net
+        puts [format "cts: tap %s %s at %.1f %.1f, %d clock pins, farthest %.1f um from the tap" \
+            $branch $half [expr {$x / $um}] [expr {$y / $um}] [llength $iterms] [expr {$radius / $um}]]
+    }
+}
+global_connect
 detailed_placement
-foreach inst [list $root_buffer $end_buffer $ungated_buffer] {
+foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
-set_net_routing -layers $trunk_layers [list [$trunk_wire getName]]
-puts "cts: trunk [[[$mux findITerm Y] getNet] getName] -> [$root_buffer getName] -> [$trunk_wire getName] -> [$end_buffer getName] -> [$end_net getName]"
+
+# The trunk's lines get double width and spacing on the upper layers.
+create_ndr -name trunk_rule -width $trunk_rule_layers -spacing $trunk_rule_layers
+foreach net [lsort -unique $trunk_nets] {
+    assign_ndr -ndr trunk_rule -net [$net getName]
+}
+
+# arrivals along the lines, estimated with the upper layers' wire values
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach inst $trunk_cells {
+    set pin [get_pins [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "Y"}]]
+    lassign [$inst getLocation] x y
+    puts [format "cts: trunk %s at %.1f %.1f (%.1f um from the root): %.1f ps" [get_full_name $pin] \
+        [expr {$x / $um}] [expr {$y / $um}] [expr {(abs($x - $trunk_x) + abs($y - $trunk_y)) / $um}] [clock_pin_arrival $pin]]
+}
 
 # inferred gates
 # Each gate that synthesis inferred moves to the centre of its flops and is
@@ -142,7 +283,11 @@ detailed_placement
 set cfg_mux [$block findInst u_clocks.u_mux_cfg.u_cell]
 set tree_nets [list [$ungated_net getName] [[[$cfg_mux findITerm Y] getNet] getName]]
 foreach branch {input bank0 bank1 output} {
-    lappend tree_nets [[[[$block findInst u_clocks.u_cg_$branch.u_cell] findITerm GCLK] getNet] getName]
+    if {[dict exists $split_nets $branch]} {
+        dict for {half net} [dict get $split_nets $branch] { lappend tree_nets [$net getName] }
+    } else {
+        lappend tree_nets [[[[$block findInst u_clocks.u_cg_$branch.u_cell] findITerm GCLK] getNet] getName]
+    }
 }
 set gate_nets {}
 foreach inst [$block getInsts] {
@@ -206,11 +351,15 @@ estimate_parasitics -placement
 
 # tree delays
 # The trees are built apart and end at different times: the ungated tree and
-# the smaller regions well before the bank regions. A chain of buffers at the
-# root of each early tree brings its mean leaf level with the latest region.
-# The cfg_clk tree is brought level too, because scan_clk runs both trees in
-# shift; the two clocks are asynchronous in function, so this costs nothing
-# there.
+# the regions near the pin well before the bank regions. A chain of buffers at
+# the root of each early tree brings its latest leaf level with the latest
+# leaf of all, so that the skew over all trees is the widest spread within one
+# tree. Every leaf of a tree moves by the same step, which is measured on
+# every twentieth leaf, and a buffer is added while the shortfall is over half
+# of tree_delay_step. The first buffer, which then drives the tree's root
+# wire, is a strong one, so that it does not slow that wire. The cfg_clk tree is brought level too, because
+# scan_clk runs both trees in shift; the two clocks are asynchronous in
+# function, so this costs nothing there.
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -220,43 +369,55 @@ proc mean_arrival {pins} {
 }
 
 set leaves {}
+set samples {}
 set index 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend clock_pins [get_pins [$inst getName]/clk]
+    }
+}
+foreach pin $clock_pins {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
     set clock [get_name [lindex $clocks 0]]
+    dict lappend leaves $clock $pin
     if {$clock eq "cfg_clk" || $clock eq "core_clk" || [incr index] % 20 == 0} {
-        dict lappend leaves $clock $pin
+        dict lappend samples $clock $pin
     }
 }
 set roots [dict create cfg_clk $cfg_mux core_clk $ungated_buffer]
 foreach branch {input bank0 bank1 output} {
     dict set roots core_clk_$branch [$block findInst u_clocks.u_cg_$branch.u_cell]
 }
-set means {}
+set latest {}
 dict for {clock pins} $leaves {
-    dict set means $clock [mean_arrival $pins]
+    set late 0.0
+    foreach pin $pins {
+        set late [expr {max($late, [clock_pin_arrival $pin])}]
+    }
+    dict set latest $clock $late
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-dict for {clock pins} $leaves {
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+dict for {clock pins} $samples {
     set root [dict get $roots $clock]
     set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
     lassign [$root getLocation] root_x root_y
-    set shortfall [expr {$target - [dict get $means $clock]}]
-    set step ""
+    set shortfall [expr {$target - [dict get $latest $clock]}]
     set count 0
-    while {$shortfall > 0 && ($step eq "" || $shortfall > $step / 2)} {
+    while {$shortfall > $tree_delay_step / 2} {
         set before [mean_arrival $pins]
-        insert_buffer -net [[[$root findITerm $output] getNet] getName] -buffer_cell $tree_delay_buffer \
+        insert_buffer -net [[[$root findITerm $output] getNet] getName] \
+            -buffer_cell [expr {$count ? $tree_delay_buffer : $tree_delay_last_buffer}] \
             -location [list [expr {$root_x / $um}] [expr {$root_y / $um + 0.27 * ($count % 8)}]] \
             -buffer_name tree_delay -net_name tree_delay
         incr count
         set step [expr {[mean_arrival $pins] - $before}]
         set shortfall [expr {$shortfall - $step}]
     }
-    puts [format "cts: %s mean leaf %.1f ps, %d delay buffers, %.1f ps from %.1f" \
-        $clock [dict get $means $clock] $count $shortfall $target]
+    puts [format "cts: %s latest leaf %.1f ps, %d delay buffers, %.1f ps from %.1f" \
+        $clock [dict get $latest $clock] $count $shortfall $target]
 }
 detailed_placement
 

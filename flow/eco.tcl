@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
         lappend standing $inst
     }
 }
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -4,7 +4,9 @@ open_stage shift_hold
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Clock nets that reach no register or macro, the trunk and the upper levels
+# of the trees, keep to the layers of the tree builder's wire estimate.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # global route
 # M2 carries the rails' pin access and the cell pins, so it keeps more in hand.

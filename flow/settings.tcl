@@ -54,8 +54,19 @@ set min_routing_layer M2
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set tree_delay_buffer BUFx2_ASAP7_75t_SL
-set clock_wire_layer M5
-set trunk_layers M7-M7
+set tree_delay_last_buffer BUFx12f_ASAP7_75t_SL
+set tree_delay_step 15.0
+set regional_gate ICGx5_ASAP7_75t_SL
+set trunk_tap_regions {}
+set trunk_end_height 100.0
+set trunk_split_regions {}
+set trunk_split_height {}
+set trunk_root_buffer BUFx24_ASAP7_75t_SL
+set trunk_repeater BUFx16f_ASAP7_75t_SL
+set trunk_repeater_distance 100.0
+set trunk_rule_layers {M5:M7 *2}
+set clock_layers M6-M7
+set clock_wire_layers {M6 M7}
 set clock_max_skew 50
 set clock_max_slew 80
 set setup_margin 5

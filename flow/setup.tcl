@@ -42,13 +42,14 @@ proc open_stage {stage} {
 }
 
 proc read_constraints {{sdc constraints/tdmap_func.sdc}} {
-    global platform_dir clock_wire_layer
+    global platform_dir clock_wire_layers
     read_sdc $sdc
     source $platform_dir/setRC.tcl
 
-    # The platform's clock wire estimate (51 ohm/um) is well above that of M5,
-    # where the tree is routed, and would make the tree too deep.
-    set_wire_rc -clock -layer $clock_wire_layer
+    # The platform's clock wire estimate (51 ohm/um) is well above that of M6
+    # and M7, where the trunk and the upper levels of the trees are routed
+    # (clock_layers), and would make the tree too deep.
+    set_wire_rc -clock -layers $clock_wire_layers
 }
 
 proc save_stage {stage} {
