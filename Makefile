@@ -13,7 +13,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trunk trunk-line ci-flow check early picture ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trim trunk trunk-line ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -97,11 +97,13 @@ endef
 $(eval $(call layout_stage,shift_hold,cts,$(SHIFT_SDC) constraints/tdmap_shift_flow.sdc))
 $(eval $(call layout_stage,grt,shift_hold,))
 $(eval $(call layout_stage,route,grt,))
-$(eval $(call layout_stage,final,route,))
+$(eval $(call layout_stage,trim,route,))
+$(eval $(call layout_stage,final,trim,))
 
 shift-hold: $(FLOW_BUILD)/shift_hold/tdmap.odb
 grt: $(FLOW_BUILD)/grt/tdmap.odb
 route: $(FLOW_BUILD)/route/tdmap.odb
+trim: $(FLOW_BUILD)/trim/tdmap.odb
 final: $(FLOW_BUILD)/final/tdmap.odb
 
 # GDS: the final DEF with the cells' layouts, merged by KLayout

@@ -43,7 +43,8 @@ puts "cts: [dict size $sram_flops] SRAM clock pins taken off the tree"
 # another and each arrives in the gates' window. A region named in
 # trunk_tap_regions ends its line at its own tap, the point from which the
 # farthest of its clock pins is nearest (the middle of their spread along x+y
-# and x-y); the others end at the trunk end, trunk_end_height north of the
+# and x-y), or the point at trunk_tap_reach along the line where that is
+# farther, so that the gate stays in its window; the others end at the trunk end, trunk_end_height north of the
 # root in the channel between the SRAM rows, where most of the bank logic
 # lies. Each regional gate stands at the end of its line. Regions named in
 # trunk_split_regions get a buffer for each half of their clock pins, at
@@ -136,29 +137,72 @@ proc line_point {tap_x tap_y length} {
     list [expr {$trunk_x + ($tap_x > $trunk_x ? $run : -$run)}] $tap_y
 }
 
-set taps {}
-foreach branch {input bank0 bank1 output ungated} {
-    lassign [minimax_centre [dict get $sinks $branch]] tap_x tap_y radius
-    if {$branch ni $trunk_tap_regions} {
-        set tap_x $trunk_x
-        set tap_y [expr {$trunk_y + round($trunk_end_height * $um)}]
-    }
-    set tap_x [expr {round($tap_x)}]
-    set tap_y [expr {round($tap_y)}]
-    set length [expr {abs($tap_x - $trunk_x) + abs($tap_y - $trunk_y)}]
-    set repeaters [expr {max(1, int(ceil($length / ($trunk_repeater_distance * $um))) - 1)}]
-    set net $root_net
+# A line of repeaters from a net to a point, at least a given count of them,
+# and otherwise one for each trunk_repeater_distance less one. Gives the
+# net at the line's end, the count and the length.
+proc build_line {name net end_x end_y least} {
+    global block db um trunk_x trunk_y trunk_repeater trunk_repeater_distance trunk_cells trunk_nets
+    set length [expr {abs($end_x - $trunk_x) + abs($end_y - $trunk_y)}]
+    set repeaters [expr {max($least, int(ceil($length / ($trunk_repeater_distance * $um))) - 1)}]
     for {set index 1} {$index <= $repeaters} {incr index} {
-        set repeater [odb::dbInst_create $block [$db findMaster $trunk_repeater] trunk_${branch}_$index]
-        lassign [line_point $tap_x $tap_y [expr {$length * $index / ($repeaters + 1)}]] x y
+        set repeater [odb::dbInst_create $block [$db findMaster $trunk_repeater] trunk_${name}_$index]
+        lassign [line_point $end_x $end_y [expr {$length * $index / ($repeaters + 1)}]] x y
         $repeater setLocation [expr {round($x)}] [expr {round($y)}]
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $net
-        set net [odb::dbNet_create $block trunk_${branch}_net_$index]
+        set net [odb::dbNet_create $block trunk_${name}_net_$index]
         $net setSigType CLOCK
         [$repeater findITerm Y] connect $net
         lappend trunk_cells $repeater
         lappend trunk_nets $net
+    }
+    list $net $repeaters $length
+}
+
+# With trunk_shared_end, the lines that end at the trunk end share one, with
+# a buffer at its end; otherwise each has a line of its own.
+set end_x $trunk_x
+set end_y [expr {$trunk_y + round($trunk_end_height * $um)}]
+set shared [lmap branch {input bank0 bank1 output ungated} {
+    if {$branch in $trunk_tap_regions} continue
+    set branch
+}]
+if {$trunk_shared_end && [llength $shared]} {
+    lassign [build_line end $root_net $end_x $end_y 0] end_net end_repeaters end_length
+    set end_buffer [odb::dbInst_create $block [$db findMaster $trunk_repeater] trunk_end]
+    $end_buffer setLocation $end_x [expr {$end_y - round(0.54 * $um)}]
+    $end_buffer setPlacementStatus PLACED
+    [$end_buffer findITerm A] connect $end_net
+    set end_net [odb::dbNet_create $block trunk_end_net]
+    $end_net setSigType CLOCK
+    [$end_buffer findITerm Y] connect $end_net
+    lappend trunk_cells $end_buffer
+    lappend trunk_nets $end_net
+}
+
+set taps {}
+foreach branch {input bank0 bank1 output ungated} {
+    lassign [minimax_centre [dict get $sinks $branch]] tap_x tap_y radius
+    if {$branch in $trunk_tap_regions} {
+        set tap_x [expr {round($tap_x)}]
+        set tap_y [expr {round($tap_y)}]
+        set reach [expr {round($trunk_tap_reach * $um)}]
+        if {abs($tap_x - $trunk_x) + abs($tap_y - $trunk_y) > $reach} {
+            lassign [line_point $tap_x $tap_y $reach] tap_x tap_y
+            set tap_x [expr {round($tap_x)}]
+            set tap_y [expr {round($tap_y)}]
+        }
+        lassign [build_line $branch $root_net $tap_x $tap_y 1] net repeaters length
+    } elseif {$trunk_shared_end} {
+        set tap_x $end_x
+        set tap_y $end_y
+        set net $end_net
+        set repeaters $end_repeaters
+        set length $end_length
+    } else {
+        set tap_x $end_x
+        set tap_y $end_y
+        lassign [build_line $branch $root_net $tap_x $tap_y 1] net repeaters length
     }
     if {$branch eq "ungated"} {
         set ungated_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ungated_root]
@@ -299,10 +343,16 @@ foreach inst [$block getInsts] {
 # The trees behind the inferred gates come first, so that the builder knows
 # their delay when it hangs the gates on the regions' trees.
 puts "cts: trees on [llength $gate_nets] inferred gate outputs, then on $tree_nets"
-clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew]
+if {$clock_buffer_distance ne ""} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options {*}$gate_tree_options
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
+if {$clock_repair_wire ne ""} {
+    repair_clock_nets {*}[expr {$clock_repair_wire eq "default" ? {} : [list -max_wire_length $clock_repair_wire]}]
+}
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a copy of the leaf buffer of its nearest flops, driven from
@@ -330,13 +380,18 @@ dict for {sram flops} $sram_flops {
         error "cts: the leaf net [$best getName] of [$sram getName] has no buffer as its driver"
     }
     set parent [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_$sram_index]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] sram_clock_$sram_index]
     set net [odb::dbNet_create $block sram_clock_net_$sram_index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    $buffer setLocation [expr {$pin_x < [lindex [$sram getLocation] 0] + 1000 ? $pin_x - 3000 : $pin_x + 1000}] $pin_y
+    if {$sram_clock_place eq "pin"} {
+        $buffer setLocation [expr {$pin_x < [lindex [$sram getLocation] 0] + 1000 ? $pin_x - 3000 : $pin_x + 1000}] $pin_y
+    } else {
+        lassign [$leaf getLocation] x y
+        $buffer setLocation $x [expr {$y + 270}]
+    }
     $buffer setPlacementStatus PLACED
     incr sram_index
 }

@@ -1,6 +1,6 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-open_stage route
+open_stage trim
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -53,12 +53,17 @@ set min_routing_layer M2
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_place leaf
 set tree_delay_buffer BUFx2_ASAP7_75t_SL
 set tree_delay_last_buffer BUFx12f_ASAP7_75t_SL
 set tree_delay_step 15.0
+set trim_tolerance 3.0
 set regional_gate ICGx5_ASAP7_75t_SL
-set trunk_tap_regions {}
+set trunk_tap_regions {bank1 output}
+set trunk_tap_reach 130.0
 set trunk_end_height 100.0
+set trunk_shared_end 0
 set trunk_split_regions {}
 set trunk_split_height {}
 set trunk_root_buffer BUFx24_ASAP7_75t_SL
@@ -69,6 +74,9 @@ set clock_layers M6-M7
 set clock_wire_layers {M6 M7}
 set clock_max_skew 50
 set clock_max_slew 80
+set clock_buffer_distance {}
+set gate_tree_options {-sink_clustering_max_diameter 20}
+set clock_repair_wire default
 set setup_margin 5
 set hold_margin 10
 

@@ -1,0 +1,137 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+open_stage route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+file mkdir $build/trim
+
+# Trim of the tree delays on the routed wires
+# The clock tree stage pads each early tree with delay buffers until its
+# latest leaf meets the latest of all, on estimated wires. Extraction moves
+# the trees apart again by up to about 25 ps, and not alike, so a padded tree
+# can end later than the latest unpadded one. Here every padded core_clk
+# tree whose extracted latest leaf is over that of the unpadded trees by more
+# than trim_tolerance loses delay buffers, the touched nets are routed again,
+# and hold is repaired at both corners.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+set roots [dict create core_clk [$block findInst ungated_root]]
+foreach branch {input bank0 bank1 output} {
+    dict set roots core_clk_$branch [$block findInst u_clocks.u_cg_$branch.u_cell]
+}
+
+# the chain of delay buffers behind a tree's root, first to last
+proc delay_chain {root} {
+    set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$root findITerm $output] getNet]
+    set chain {}
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1} break
+        set next [[lindex $loads 0] getInst]
+        if {![string match tree_delay* [$next getName]]} break
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+    }
+    return $chain
+}
+
+# latest leaf of each core_clk tree, SRAM clock pins included
+set leaves [lmap pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set pin
+}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend leaves [get_pins [$inst getName]/clk]
+    }
+}
+set latest {}
+foreach pin $leaves {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} continue
+    if {![dict exists $roots $clock]} continue
+    if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
+        dict set latest $clock $late
+    }
+}
+if {[dict size $latest] != [dict size $roots]} {
+    error "trim: leaves found for [dict keys $latest] only"
+}
+
+# delay of one buffer of a chain, from its input to its output
+proc stage_delay {inst} {
+    expr {[clock_pin_arrival [get_pins [$inst getName]/Y]] - [clock_pin_arrival [get_pins [$inst getName]/A]]}
+}
+
+# the target: the latest leaf of the trees with no delay buffer
+set chains {}
+set unpadded {}
+dict for {clock root} $roots {
+    set chain [delay_chain $root]
+    dict set chains $clock $chain
+    if {![llength $chain]} {
+        lappend unpadded [dict get $latest $clock]
+    }
+}
+if {![llength $unpadded]} {
+    error "trim: every core_clk tree is padded, so no tree sets the target"
+}
+set target [tcl::mathfunc::max {*}$unpadded]
+
+# Buffers go from the front of each chain; the last one, which drives the
+# tree's root wire, goes only once the others are gone. Each is counted at
+# its own delay on the extracted wires.
+set removals {}
+dict for {clock chain} $chains {
+    set late [dict get $latest $clock]
+    set order [concat [lrange $chain 0 end-1] [lrange $chain end end]]
+    set gone {}
+    foreach buffer $order {
+        if {$late <= $target + $trim_tolerance} break
+        set late [expr {$late - [stage_delay $buffer]}]
+        lappend gone $buffer
+    }
+    dict set removals $clock $gone
+    puts [format "trim: %s latest leaf %.1f ps against %.1f, %d of %d delay buffers removed, about %.1f ps after" \
+        $clock [dict get $latest $clock] $target [llength $gone] [llength $chain] $late]
+}
+
+global_route -start_incremental
+set touched {}
+dict for {clock gone} $removals {
+    foreach buffer $gone {
+        set in_net [[$buffer findITerm A] getNet]
+        set out_net [[$buffer findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        lappend touched $in_net
+    }
+}
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# hold at both corners against the trimmed trees, on the extracted wires
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/trim/drc.rpt -droute_end_iter 64
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage trim
+save_stage trim
