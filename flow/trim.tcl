@@ -14,7 +14,8 @@ file mkdir $build/trim
 # can end later than the latest unpadded one. Here every padded core_clk
 # tree whose extracted latest leaf is over that of the unpadded trees by more
 # than trim_tolerance loses delay buffers, the touched nets are routed again,
-# and hold is repaired at both corners.
+# and hold is repaired at both corners. The cfg_clk tree follows the ungated
+# tree, so that shift keeps the relation that the shift hold stage repaired.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set roots [dict create core_clk [$block findInst ungated_root]]
@@ -101,6 +102,24 @@ dict for {clock chain} $chains {
     puts [format "trim: %s latest leaf %.1f ps against %.1f, %d of %d delay buffers removed, about %.1f ps after" \
         $clock [dict get $latest $clock] $target [llength $gone] [llength $chain] $late]
 }
+
+# In shift both trees run on scan_clk, and the register bridge's
+# synchronizers time the ungated tree against the cfg_clk tree, so the cfg_clk
+# tree loses as many of its small delay buffers as the ungated tree did.
+set cfg_chain [delay_chain [$block findInst u_clocks.u_mux_cfg.u_cell]]
+set cfg_count [llength [lmap buffer [dict get $removals core_clk] {
+    if {[[$buffer getMaster] getName] ne $tree_delay_buffer} continue
+    set buffer
+}]]
+set cfg_small [lmap buffer $cfg_chain {
+    if {[[$buffer getMaster] getName] ne $tree_delay_buffer} continue
+    set buffer
+}]
+if {$cfg_count > [llength $cfg_small]} {
+    error "trim: the cfg_clk tree has [llength $cfg_small] small delay buffers, and the ungated tree lost $cfg_count"
+}
+dict set removals cfg_clk [lrange $cfg_small 0 [expr {$cfg_count - 1}]]
+puts "trim: cfg_clk loses $cfg_count of [llength $cfg_chain] delay buffers with the ungated tree"
 
 global_route -start_incremental
 set touched {}
