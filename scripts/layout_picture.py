@@ -26,8 +26,8 @@ TRUNK_COLOR = (0xe0, 0x10, 0x10)
 MACRO_FRAME = (0x30, 0x30, 0x30)
 PIN_COLOR = (0x20, 0x20, 0x20)
 
-TRUNK_NETS = ["trunk_root", "trunk_end", "ungated_root"]
-TRUNK_NAME = re.compile(r"(%s)\d*" % "|".join(TRUNK_NETS))
+TRUNK_NETS = ["trunk_root", "ungated_root"]
+TRUNK_NAME = re.compile(r"(trunk_\w+|ungated_root\w*)")
 MUX = "u_clocks.u_mux_core.u_cell"
 GATES = {region: f"u_clocks.u_cg_{region}.u_cell" for region in REGIONS}
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -289,7 +289,7 @@ def main():
         if name not in cells:
             fail(f"no instance {name} in {args.def_file}")
     for prefix in TRUNK_NETS:
-        if not any(re.fullmatch(prefix + r"\d*", net) for net in nets):
+        if not any(net.startswith(prefix) for net in nets):
             fail(f"no trunk net {prefix} in {args.def_file}")
     region_of = trace_regions(cells, nets, outputs, masters)
 
@@ -382,14 +382,25 @@ def main():
         master, x, y, width, height = cells[name]
         box(trunk_shapes, x + width / 2 - 2 * point, y + height / 2 - 2 * point, 4 * point, 4 * point)
 
-    # the gates sit closer together than a marker is wide, so their markers
-    # are spread 4 points apart, in placement order, just above them
+    # each gate's marker stands just above it; gates that sit closer together
+    # than a few markers are wide form one group, whose markers are spread 4
+    # points apart in placement order around the group's centre
     gate_shapes = {region: layer(REGION_COLORS[region], (0, 0, 0)) for region in REGIONS}
-    order = sorted(REGIONS, key=lambda region: cells[GATES[region]][1])
-    centre_x = sum(cells[GATES[region]][1] + cells[GATES[region]][3] / 2 for region in REGIONS) / 4
-    base_y = max(cells[GATES[region]][2] + cells[GATES[region]][4] for region in REGIONS) + 2 * point
-    for index, region in enumerate(order):
-        box(gate_shapes[region], centre_x + (index - 2) * 4 * point, base_y, 4 * point, 9 * point)
+    groups = []
+    for region in sorted(REGIONS, key=lambda region: cells[GATES[region]][1]):
+        x, y = cells[GATES[region]][1], cells[GATES[region]][2]
+        for group in groups:
+            if any(abs(x - cells[GATES[other]][1]) < 16 * point and abs(y - cells[GATES[other]][2]) < 16 * point
+                   for other in group):
+                group.append(region)
+                break
+        else:
+            groups.append([region])
+    for group in groups:
+        centre_x = sum(cells[GATES[region]][1] + cells[GATES[region]][3] / 2 for region in group) / len(group)
+        base_y = max(cells[GATES[region]][2] + cells[GATES[region]][4] for region in group) + 2 * point
+        for index, region in enumerate(group):
+            box(gate_shapes[region], centre_x + (index - len(group) / 2) * 4 * point, base_y, 4 * point, 9 * point)
 
     # labels take the view's text colour and sit on a white layer, because the
     # viewer also marks each text origin with a dot in the layer colour
@@ -440,7 +451,7 @@ def main():
             elif kind == "trunk":
                 box(trunk_shapes, x, y + 3.5 * point, 14 * point, 2.2 * point)
             else:
-                for index, gate_region in enumerate(order):
+                for index, gate_region in enumerate(REGIONS):
                     box(gate_shapes[gate_region], x + index * 3.5 * point, y, 3.5 * point, 9 * point)
             text(name, x + 18 * point, y + 0.5 * point, 10)
             x += width + gap
