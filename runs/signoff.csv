@@ -4,17 +4,17 @@ tdmap,bench_busy_start_ns,14433.5
 tdmap,bench_cycles_per_symbol,1038
 tdmap,bench_idle_end_ns,21088.2
 tdmap,bench_idle_start_ns,18312.2
-tdmap,cell_area_um2,24781.9
+tdmap,cell_area_um2,25378.4
 tdmap,core_area_um2,71671
 tdmap,die_area_um2,72848.6
 tdmap,die_aspect,1.39622
 tdmap,excepted_endpoints,198
 tdmap,exceptions,14
-tdmap,hold_slack_ns,0.001134
+tdmap,hold_slack_ns,0.008783
 tdmap,max_delays_ns,15.694
 tdmap,period_ns,0.694
-tdmap,power_mw,71.0464
-tdmap,setup_slack_ns,0.01515
+tdmap,power_mw,71.8388
+tdmap,setup_slack_ns,0.012947
 tdmap,synth_cells,92130
 tdmap,timed_endpoints,176142
-tdmap,wire_length_um,1.23007e+06
+tdmap,wire_length_um,1.22563e+06
