@@ -163,9 +163,10 @@ trunk-line: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 		> $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt || { tail -20 $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.log; exit 1; }
 	grep -c "^trunk cell" $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt
 
-# the flow of every landing: through detailed routing, then the flow's own check
-ci-flow: $(FLOW_BUILD)/route/tdmap.odb
-	python3 scripts/check_route.py $(FLOW_BUILD)/route signoff/pending
+# the flow of every landing: through detailed routing and the trim of the
+# tree delays, then the flow's own check of the trimmed database
+ci-flow: $(FLOW_BUILD)/trim/tdmap.odb
+	python3 scripts/check_route.py $(FLOW_BUILD)/trim signoff/pending
 
 # the DEF of each stage is written beside its database
 $(FLOW_BUILD)/%/tdmap.def: $(FLOW_BUILD)/%/tdmap.odb ;

@@ -151,6 +151,9 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/trim/drc.rpt -droute_end_iter 64
 
+detailed_route -check_only -output_drc $build/trim/drc_check.rpt
+
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage trim
+write_route_checks trim
 save_stage trim

@@ -39,7 +39,7 @@ step function signoff run signoff/tdmap.toml --only lock,design,bench,coverage,m
 step flow make ci-flow THREADS="$threads"
 step floorplan make check
 step early make early
-step equivalence make equivalence EQUIV_STAGE=route EQUIV_WALL_S=900
+step equivalence make equivalence EQUIV_STAGE=trim EQUIV_WALL_S=900
 
 [ -z "$misses" ] || echo "listed misses:$misses"
 [ -z "$failures" ] || echo "failed steps:$failures"
