@@ -65,8 +65,11 @@ test or run that does not exist yet is marked planned.
      - A regional gate placed in its region is 190 um of trunk from the pin and its
        output arrives at 171 to 201 ps.
      - serious
-     - All four gates and their enable registers at the trunk's end, die centre.
-     - trunk report: gate outputs 125.0 to 137.4 ps at the slow corner (runs/own-trunk.rst)
+     - A trunk line per region; bank1 and output gates at taps at most 130 um of line
+       from the root, the other gates and the enable registers at the trunk end in the
+       channel.
+     - trunk report on the released database (runs/fourth-signoff.rst); taps farther out
+       put the input gate at 152.3 ps (runs/trunk-taps.rst, trial J1)
    * - R8
      - Pair channels of 11.6 um cannot hold a pairing buffer and write queue, and the
        cell estimate left out the scan flops.
@@ -86,8 +89,8 @@ test or run that does not exist yet is marked planned.
      - minor
      - Kept as a conservative figure. Bump columns centred on the die, each bump on a
        crossing of its rail's M9 and M8 straps.
-     - sign-off run so3: VDD 0.93%, VSS 1.00% (runs/third-signoff.rst); so2 had VDD at
-       3.22% with the bump columns off centre
+     - sign-off run so4: VDD 0.87%, VSS 0.93% (runs/fourth-signoff.rst); so3 had 0.93%
+       and 1.00%, so2 VDD at 3.22% with the bump columns off centre
    * - R11
      - Three tone lanes cost nearly the area of four for the throughput of two.
      - minor

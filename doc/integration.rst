@@ -153,9 +153,9 @@ functional constraints bound those paths to 694 ps without clock latency and do 
 check their hold.
 
 The ``core_clk`` arrivals below are from the trunk report on the final database of
-sign-off run so3 (``runs/trunk-final.txt``), with extracted parasitics. They are late rising arrivals from the
-``core_clk`` pin with the 5% derate. The mean over all 41,970 leaves weights the mean of
-each region by its leaf count.
+sign-off run so4 (``runs/trunk-final.txt``, release 1.1), with extracted parasitics.
+They are late rising arrivals from the ``core_clk`` pin with the 5% derate. The mean
+over all 41,970 leaves weights the mean of each region by its leaf count.
 
 .. list-table::
    :header-rows: 1
@@ -164,26 +164,28 @@ each region by its leaf count.
      - slow
      - fast
    * - regional gate outputs
-     - 119.6 to 127.2
-     - 78.0 to 81.9
+     - 127.7 to 143.2
+     - 85.0 to 94.8
    * - leaves, earliest to latest
-     - 343.6 to 395.6
-     - 226.8 to 260.3
+     - 330.4 to 373.2
+     - 220.1 to 260.7
    * - mean leaf arrival of each region
-     - 365.3 to 374.7
-     - 235.7 to 242.3
+     - 343.3 to 353.7
+     - 229.3 to 238.6
    * - mean leaf arrival over all leaves
-     - 367.7
-     - 239.6
+     - 348.9
+     - 232.1
    * - skew
-     - 52.0
-     - 33.4
+     - 42.8
+     - 40.6
 
 The detector and decoder budgets in ``constraints/tdmap_func.sdc`` count from the mean
 arrival of ``core_clk`` at the block's registers. The chip must therefore clock the
 detector's and decoder's port registers at the block's mean leaf arrival of each
-corner. The latest leaf, 395.6 ps at the slow corner, is over the specification's
-380 ps insertion limit, which is still open.
+corner, 348.9 ps slow and 232.1 ps fast. The latest leaf, 373.2 ps at the slow corner,
+is within the specification's 380 ps insertion limit. Release 1.0 had its mean leaf
+at 367.7 ps slow and 239.6 ps fast; a chip balanced to those figures must move the
+detector's and decoder's port clocks 18.8 ps and 7.5 ps earlier.
 
 Modes
 -----

@@ -554,10 +554,17 @@ Clocks
 ------
 
 ``core_clk`` enters at the centre of the south edge. ``u_mux_core`` at the pin selects
-``scan_clk`` when ``test_mode`` is 1. The trunk runs north on M7 along the spine to the
-die centre, where the four regional gates sit together with their enable registers on
-the ungated branch. ``u_mux_cfg`` does the same for ``cfg_clk`` beside the register
-port.
+``scan_clk`` when ``test_mode`` is 1. A BUFx24 root beside the mux drives one trunk line
+for each region and one for the ungated branch, each with a BUFx16f repeater, on M6
+and M7 at double width and spacing. The lines of ``bank1`` and ``output`` end at their
+own taps, at most 130 um of line from the root (``bank1`` at about (156, 63) um,
+``output`` at about (204, 92) um); those of ``bank0``, ``input`` and the ungated branch
+end at the trunk end in the channel between the SRAM rows, about 100 um north of the
+pin, where most of the bank logic lies. Each regional gate (ICGx5) stands at the end
+of its line; the enable registers stay on the ungated branch. A tap at ``bank0``'s own
+centre stands among the north SRAM columns and made its tree later, and taps farther
+than 130 um put the gate outside its window (``runs/trunk-taps.rst``).
+``u_mux_cfg`` does the same for ``cfg_clk`` beside the register port.
 
 .. list-table::
    :header-rows: 1
@@ -763,7 +770,7 @@ flop as its scan twin. The cells include 1,281 clock gates, the four regional on
      - 5,115
      - 246.76 x 58.26, split by the spine
    * - spine
-     - trunk, gates and enable registers at the die centre, sequencer, bridge, register
+     - trunk lines, the trunk end with three gates and the enable registers, sequencer, bridge, register
        port, ``cfg_`` and scan pins at its south end
      - 1,752
      - 519
@@ -903,10 +910,12 @@ Clock trunk targets, judged at the slow corner and reported at every corner:
      - plan
    * - gate outputs from the pin
      - 100 to 150 ps
-     - about 130 ps (scan mux 40 ps, 115 um of M7 at 0.5 ps/um, gate 35 ps)
+     - about 130 to 145 ps (mux and root 72 ps, lines of 77 to 130 um at 39 ps per
+       100 um with their repeater, gate 30 ps)
    * - insertion, every leaf
      - at most 380 ps
-     - regional trees of at most 240 um below the gates
+     - regional trees below the gates; early trees padded at their roots to the
+       latest leaf, and the padding trimmed on the routed wires (``trim`` stage)
    * - skew
      - at most 60 ps
      - every ``core_clk`` flop and SRAM clock pin, ungated ones included

@@ -120,3 +120,20 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 DRC markers judged, 0 router violations
      - 119,617 cells, 72,849 die
+   * - `Trunk taps <trunk-taps.rst>`_
+     - fourth trunk structure: trials from the release-1.0 placement to the tree stage,
+       routed, and trimmed; trial K1c at final: TRUNK PASS
+     - 12.6 (slow, flow, K1 trim)
+     -
+     - 10.3 (fast, flow, K1 trim)
+     -
+     -
+     - 72,849 die
+   * - `Fourth whole sign-off (so4) <fourth-signoff.rst>`_
+     - sign-off of the Trunk taps layout, SIGNOFF PASS, 28 checks passed, TRUNK PASS
+     - 12.9 (func SS), shift hold 10.8
+     -
+     - 8.8 (func FF)
+     -
+     - 0 DRC markers judged, 0 router violations
+     - 25,378 um2 cells, 72,849 die

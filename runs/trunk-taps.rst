@@ -74,8 +74,8 @@ What the trials found:
    root: sharing one line to the trunk end (E1) moved bank0's latest leaf
    from 393.3 to 426.8 ps, with its gate within a few um of V3's.
 
-Fixes, all in one structure (commit 3da9875)
---------------------------------------------
+Fixes, all in one structure (commits 3da9875 and 9462b01)
+---------------------------------------------------------
 
 * One line for each region and the ungated tree from a BUFx24 root, each with
   a BUFx16f repeater, double width and spacing on M5 to M7, and an ICGx5 gate
@@ -95,7 +95,16 @@ Fixes, all in one structure (commit 3da9875)
 * A new stage, ``trim``, measures each core_clk tree on the routed, extracted
   database and removes delay buffers from every padded tree that ends more
   than 3 ps after the latest unpadded tree, routes the touched nets again and
-  repairs hold (``flow/trim.tcl``).
+  repairs hold (``flow/trim.tcl``). The cfg_clk tree loses as many small
+  delay buffers as the ungated tree, because in shift both run on scan_clk
+  and the register bridge's synchronizers time one against the other: a
+  partial sign-off (``--only clocks,slack,electrical``, run soK1) of K1 with
+  the ungated tree trimmed alone failed shift hold at SS by 2.2 ps, from
+  ``u_bridge.event_req_q`` to ``u_bridge.u_sync_event_req.stage_q[0]`` (3
+  endpoints, 3.6 ps in all), and passed electrical. The same database
+  trimmed with the cfg_clk tree (K1c, commit 9462b01) passed ``--only slack``
+  (run soK1c): setup +12.9 ps, hold +8.8 ps. The clocks part of soK1 was
+  stopped after 40 minutes to leave the memory to the release run.
 
 Trials
 ------
@@ -239,7 +248,9 @@ Routed trials, extracted, trunk report (``make trunk``):
 
 K1's trim removed two of the ungated tree's seven delay buffers and one each
 of bank1's and output's two; bank0, the latest unpadded tree at 370.3 ps, set
-the target. K1 at trim, slow corner::
+the target. K1c, the same trim with two of the cfg_clk tree's sixteen delay
+buffers removed as well, gave the same trunk report at its final, filled
+database. K1 at trim, slow corner::
 
     region       gate earliest   latest     mean  leaves
     input       133.0    342.9    363.7    352.0    2892
