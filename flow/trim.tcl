@@ -42,25 +42,111 @@ proc delay_chain {root} {
     return $chain
 }
 
+# The clock that a net should carry, from the block pin that it leads back to
+# through buffers, inverters, clock gates and the functional input of the scan
+# muxes. Behind a regional gate that is the gate's own clock (core_clk_bank0).
+# Where the trace stops short of a pin it gives the reason.
+proc traced_clock {net} {
+    set suffix ""
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]$suffix
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            return "undriven net [$net getName]"
+        }
+        set name [$driver getName]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            if {[regexp {^u_clocks\.u_cg_(\w+)\.u_cell$} $name -> region]} {
+                set suffix _$region
+            }
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match u_clocks.u_mux_*.u_cell $name]} {
+            set net [[$driver findITerm A1] getNet]
+        } else {
+            set inputs [lmap iterm [$driver getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set iterm
+            }]
+            if {[llength $inputs] != 1} {
+                return "cell $name"
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    return "an unconnected pin"
+}
+
 # latest leaf of each core_clk tree, SRAM clock pins included
-set leaves [lmap pin [all_registers -edge_triggered -clock_pins] {
+# Each leaf must have a rising arrival of exactly the clock that its net leads
+# back to, or the trim stops, because a leaf that lost its clock would
+# otherwise drop out of the latest leaves unseen. The cfg_clk registers are
+# left out.
+set leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set pin
-}]
+    dict set leaves [get_full_name $pin] $pin
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend leaves [get_pins [$inst getName]/clk]
+        set pin [get_pins [$inst getName]/clk]
+        dict set leaves [get_full_name $pin] $pin
     }
 }
 set latest {}
-foreach pin $leaves {
+set net_clock {}
+set counts {}
+set cfg_leaves 0
+set faults {}
+dict for {name pin} $leaves {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $net_clock $net]} {
+        dict set net_clock $net [traced_clock $net]
+    }
+    set clock [dict get $net_clock $net]
+    if {$clock eq "cfg_clk"} {
+        incr cfg_leaves
+        continue
+    }
+    if {![dict exists $roots $clock]} {
+        lappend faults "$name: the trace of its clock ends at $clock"
+        continue
+    }
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} continue
-    if {![dict exists $roots $clock]} continue
+    set arrivals {}
+    foreach {-> arrival_clock late} [regexp -all -inline -line {^\((\S+) \^\) r -?[0-9.]+:(-?[0-9.]+)} $text] {
+        dict set arrivals $arrival_clock $late
+    }
+    if {![dict size $arrivals]} {
+        lappend faults "$name: no rising arrival of $clock"
+        continue
+    }
+    if {[dict keys $arrivals] ne [list $clock]} {
+        lappend faults "$name: rising arrivals of [dict keys $arrivals], traced to $clock"
+        continue
+    }
+    dict incr counts $clock
+    set late [dict get $arrivals $clock]
     if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
         dict set latest $clock $late
     }
 }
+foreach fault [lrange $faults 0 9] {
+    puts "trim: leaf $fault"
+}
+if {[llength $faults]} {
+    error "trim: [llength $faults] core_clk leaves have lost their clock"
+}
+dict for {clock count} $counts {
+    puts "trim: $count leaves on $clock"
+}
+puts "trim: [tcl::mathop::+ {*}[dict values $counts]] core_clk leaves, each on the clock that it leads back to, and $cfg_leaves cfg_clk leaves left out"
 if {[dict size $latest] != [dict size $roots]} {
     error "trim: leaves found for [dict keys $latest] only"
 }

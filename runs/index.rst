@@ -137,3 +137,12 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 DRC markers judged, 0 router violations
      - 25,378 um2 cells, 72,849 die
+   * - `Leaf check <trunk-leaf-check.rst>`_
+     - trunk report and trim with every core_clk leaf traced, on copies of the
+       release 1.1 build: final TRUNK PASS (41,953 leaves), broken copies fail
+     - 12.6 (slow, flow, trim)
+     -
+     - 12.1 (fast, flow, trim)
+     -
+     -
+     -
