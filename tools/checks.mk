@@ -79,6 +79,18 @@ scan-shift-cut: check-netlist $(CHECK_CELL_MODELS)
 slvt-share:
 	python3 scripts/slvt_share.py $(CHECK_DEF)
 
+# Power by cell group, cell area by threshold voltage and the spread of
+# slack, from the busy activity and the SPEF that idle-ratio left for the
+# stage. idle-ratio is not a prerequisite, because it reruns the simulator.
+CHECK_POWER_INPUTS := $(CHECK_BUILD)/idle_ratio/busy_pins.saif $(CHECK_BUILD)/idle_ratio/extracted.spef
+
+power-report:
+	@for file in $(CHECK_POWER_INPUTS); do test -s $$file || { \
+		echo "$$file does not exist: run make idle-ratio CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=extract first"; exit 1; }; done
+	python3 scripts/power_report.py --def $(CHECK_DEF) --saif $(word 1,$(CHECK_POWER_INPUTS)) \
+		--spef $(word 2,$(CHECK_POWER_INPUTS)) --out $(CHECK_BUILD) \
+		--layout-tool "$(CHECK_AFFINITY) $(LAYOUT_TOOL) -no_splash -exit -threads $(CHECK_THREADS)"
+
 project-checks: slvt-share scan-shift scan-shift-cut idle-ratio
 
-.PHONY: check-netlist idle-ratio scan-shift scan-shift-cut slvt-share project-checks
+.PHONY: check-netlist idle-ratio scan-shift scan-shift-cut slvt-share power-report project-checks
