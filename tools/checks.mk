@@ -9,7 +9,7 @@ CHECK_NETLIST ?= $(CHECK_BUILD)/tdmap.v
 
 # Routed stages are extracted in the power session unless a SPEF is given,
 # and earlier ones get estimated parasitics, which marks the figure as an estimate.
-CHECK_SPEF ?= $(if $(filter route final,$(CHECK_STAGE)),extract,)
+CHECK_SPEF ?= $(if $(filter route trim final recover_final,$(CHECK_STAGE)),extract,)
 CHECK_CORNER ?= TT
 CHECK_CHAINS ?= $(FLOW_BUILD)/cts/scan_chains.txt
 CHECK_CUT_CHAIN ?= 7
