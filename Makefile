@@ -13,7 +13,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trim trunk trunk-line ci-flow check early picture ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -111,29 +111,31 @@ GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavo
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-$(FLOW_BUILD)/final/tdmap.gds: $(FLOW_BUILD)/final/tdmap.odb scripts/merge_gds.py
-	klayout -zz -rd def_file=$(FLOW_BUILD)/final/tdmap.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
-		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/final/gds.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+$(FLOW_BUILD)/%/tdmap.gds: $(FLOW_BUILD)/%/tdmap.odb scripts/merge_gds.py
+	klayout -zz -rd def_file=$(FLOW_BUILD)/$*/tdmap.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/$*/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$*/gds.log; exit 1; }
 
-gds: $(FLOW_BUILD)/final/tdmap.gds
+gds: $(FLOW_BUILD)/final/tdmap.gds $(FLOW_BUILD)/recover_final/tdmap.gds
 
-# hand-off views of the final database, one session for each corner
+# hand-off views of the recovered database (release 1.2), one session for
+# each corner
 VIEW_CORNERS := slow fast typical
 VIEW_FILES := tdmap.lef tdmap.v tdmap_func.sdc tdmap_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),tdmap_$(corner).spef tdmap_$(corner).lib)
-VIEWS_INPUTS := $(FLOW_BUILD)/final/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
-$(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/final/tdmap.odb
+VIEW_STAGE := recover_final
+VIEWS_INPUTS := $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
+$(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_STAMP))
 
 # The timing models are written from a copy of the functional constraints
 # without set_driving_cell, which would add the input driver's delay to every arc.
-$(FLOW_BUILD)/views/tdmap.sha256: $(STAMPS)/views.sha $(FLOW_BUILD)/final/tdmap.odb
+$(FLOW_BUILD)/views/tdmap.sha256: $(STAMPS)/views.sha $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(LAYOUT) $(@D)/$$corner.log flow/views.tcl > /dev/null \
+		VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner $(LAYOUT) $(@D)/$$corner.log flow/views.tcl > /dev/null \
 			|| { tail -30 $(@D)/$$corner.log; exit 1; }; \
 	done
 	for view in $(VIEW_FILES); do \
@@ -148,9 +150,37 @@ views: $(FLOW_BUILD)/views/tdmap.sha256
 $(eval $(call layout_stage,eco,final,))
 eco: $(FLOW_BUILD)/eco/tdmap.odb
 
+# power and area recovery on the routed, trimmed release 1.1 database:
+# threshold swaps, then the shift hold table and the hold buffer recovery in
+# functional timing, the shift check, and fill
+RECOVER_LIBRARY := flow/recover_procs.tcl
+$(eval $(call layout_stage,recover_vt,trim,$(RECOVER_LIBRARY)))
+
+RECOVER_INPUTS := $(FLOW_BUILD)/recover_vt/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIBRARY) \
+	$(RECOVER_LIBRARY) flow/recover_scan.tcl flow/recover.tcl
+$(STAMPS)/recover.sha: FORCE $(FLOW_BUILD)/recover_vt/tdmap.odb
+	$(call stage_hash,$(RECOVER_INPUTS),$(LAYOUT_STAMP))
+
+$(FLOW_BUILD)/recover/tdmap.odb: $(STAMPS)/recover.sha $(FLOW_BUILD)/recover_vt/tdmap.odb
+	@mkdir -p $(@D)
+	$(LAYOUT) $(@D)/recover_scan.log flow/recover_scan.tcl > /dev/null || { tail -30 $(@D)/recover_scan.log; exit 1; }
+	$(LAYOUT) $(@D)/recover.log flow/recover.tcl > /dev/null || { tail -30 $(@D)/recover.log; exit 1; }
+
+$(eval $(call layout_stage,recover_shift,recover,$(SHIFT_SDC)))
+$(eval $(call layout_stage,recover_final,recover_shift,))
+recover: $(FLOW_BUILD)/recover_final/tdmap.odb
+
+# targets of the recovery that sign-off does not measure (runs/power-recovery.rst),
+# from the power report of the recovered database
+RECOVER_LEAKAGE_SS_MW := 5.0
+RECOVER_HOLD_BUFFERS := 7000
+recover-targets:
+	python3 scripts/recover_targets.py build/checks/recover_final/power_report.txt \
+		--leakage-ss-mw $(RECOVER_LEAKAGE_SS_MW) --hold-buffers $(RECOVER_HOLD_BUFFERS)
+
 # gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
 TRUNK_STAGE ?= route
-TRUNK_PARASITICS ?= $(if $(filter route final eco,$(TRUNK_STAGE)),extract,placement)
+TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final,$(TRUNK_STAGE)),extract,placement)
 trunk: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 	TRUNK_STAGE=$(TRUNK_STAGE) TRUNK_PARASITICS=$(TRUNK_PARASITICS) \
 		$(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.log scripts/trunk_report.tcl > /dev/null \
@@ -191,14 +221,22 @@ picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off from this checkout, then the project's own checks
+# the whole sign-off from this checkout: release 1.1's layout and its power
+# recovery, each with its trunk report and the project's own checks
 # Every part runs, and the target fails when any of them fails.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_CONFIGS ?= tdmap tdmap_power
 signoff: gds views
 	status=0; \
-	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) trunk TRUNK_STAGE=final || status=1; \
-	$(MAKE) project-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff_$$config $(SIGNOFF_FLAGS) || status=1; \
+		stage=$$(sed -n 's|^def = "\$$build/\(.*\)/tdmap.def"|\1|p' signoff/$$config.toml); \
+		test -n "$$stage" || { echo "no layout stage in signoff/$$config.toml"; status=1; continue; }; \
+		$(MAKE) trunk TRUNK_STAGE=$$stage || status=1; \
+		$(MAKE) project-checks CHECK_STAGE=$$stage || status=1; \
+		$(MAKE) power-report CHECK_STAGE=$$stage || status=1; \
+		if [ $$config = tdmap_power ]; then $(MAKE) recover-targets || status=1; fi; \
+	done; \
 	exit $$status
 
 clean:

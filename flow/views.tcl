@@ -26,7 +26,7 @@ foreach master $macro_masters {
     read_liberty $lib_dir/$master.lib
 }
 
-read_db $build/final/tdmap.odb
+read_db $build/$::env(VIEW_STAGE)/tdmap.odb
 
 # parasitics
 # The kit has one set of extraction rules, so the max RC of the slow corner,
