@@ -4,14 +4,16 @@ Integration notes
 ``tdmap`` is handed to chip integration as one flat hardened block on ASAP7. It routes
 its signals on M1 to M7 and carries the chip's M8 and M9 power grid over its whole
 area. Pins, registers and the behaviour at the ports are specified in "Interface". The
-layout figures below come from the routed layout of run Closure trees. The block is not
-signed off, and the README lists what is still open.
+deliverables are those of release 1.2, the power and area recovery of release 1.1
+(``runs/power-recovery.rst``), whose clock network, placement of every standing cell,
+pins and outline are those of 1.1. The README gives its sign-off state.
 
 Deliverables
 ------------
 
 ``make gds views`` builds the deliverables from the checkout into the flow's build
-folder (``FLOW_BUILD``, by default ``build/tdmap``).
+folder (``FLOW_BUILD``, by default ``build/tdmap``). Release 1.1's database stays in
+``final``, and the recovered one of release 1.2 is in ``recover_final``.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +23,13 @@ folder (``FLOW_BUILD``, by default ``build/tdmap``).
      - folder
      - contents
    * - ``tdmap.odb``
-     - ``final``
+     - ``recover_final``
      - routed and filled database
    * - ``tdmap.def``
-     - ``final``
+     - ``recover_final``
      - DEF of the same database
    * - ``tdmap.gds``
-     - ``final``
+     - ``recover_final``
      - layout with the standard cells merged. The SRAM cells are empty because the kit
        has no layout for them.
    * - ``tdmap.lef``
@@ -152,10 +154,11 @@ Every crossing between ``cfg_clk`` and ``core_clk`` passes the register bridge. 
 functional constraints bound those paths to 694 ps without clock latency and do not
 check their hold.
 
-The ``core_clk`` arrivals below are from the trunk report on the final database of
-sign-off run so4 (``runs/trunk-final.txt``, release 1.1), with extracted parasitics.
-They are late rising arrivals from the ``core_clk`` pin with the 5% derate. The mean
-over all 41,970 leaves weights the mean of each region by its leaf count.
+The ``core_clk`` arrivals below are from the trunk report on the recovered database of
+release 1.2 (``runs/trunk-recover.txt``), with extracted parasitics. They are late
+rising arrivals from the ``core_clk`` pin with the 5% derate. The mean over all 41,953
+leaves (the register and SRAM clock pins) weights the mean of each region by its leaf
+count.
 
 .. list-table::
    :header-rows: 1
@@ -167,14 +170,14 @@ over all 41,970 leaves weights the mean of each region by its leaf count.
      - 127.7 to 143.2
      - 85.0 to 94.8
    * - leaves, earliest to latest
-     - 330.4 to 373.2
+     - 330.3 to 373.2
      - 220.1 to 260.7
    * - mean leaf arrival of each region
-     - 343.3 to 353.7
-     - 229.3 to 238.6
+     - 343.3 to 353.6
+     - 229.2 to 238.4
    * - mean leaf arrival over all leaves
-     - 348.9
-     - 232.1
+     - 348.8
+     - 232.0
    * - skew
      - 42.8
      - 40.6
@@ -182,10 +185,12 @@ over all 41,970 leaves weights the mean of each region by its leaf count.
 The detector and decoder budgets in ``constraints/tdmap_func.sdc`` count from the mean
 arrival of ``core_clk`` at the block's registers. The chip must therefore clock the
 detector's and decoder's port registers at the block's mean leaf arrival of each
-corner, 348.9 ps slow and 232.1 ps fast. The latest leaf, 373.2 ps at the slow corner,
-is within the specification's 380 ps insertion limit. Release 1.0 had its mean leaf
-at 367.7 ps slow and 239.6 ps fast; a chip balanced to those figures must move the
-detector's and decoder's port clocks 18.8 ps and 7.5 ps earlier.
+corner, 348.8 ps slow and 232.0 ps fast. The latest leaf, 373.2 ps at the slow corner,
+is within the specification's 380 ps insertion limit. Release 1.1 had its mean leaf at
+348.9 ps slow and 232.1 ps fast (41,970 pins counted, the SRAM pins twice), so a chip
+balanced to 1.1 needs no change. Release 1.0 had its mean leaf at 367.7 ps slow and
+239.6 ps fast; a chip balanced to those figures must move the detector's and
+decoder's port clocks 18.9 ps and 7.6 ps earlier.
 
 Modes
 -----

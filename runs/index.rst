@@ -146,3 +146,13 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      -
      -
+   * - `Power recovery <power-recovery.rst>`_
+     - release 1.2 recovery of the rebuilt release 1.1 database through
+       ``recover_final``: 57,236 cells on slower flavours, 7,131 of 13,346 hold
+       buffers taken out, standard-cell leakage at SS 6.27 to 4.71 mW, TRUNK PASS
+     - 12.4 (slow, flow)
+     -
+     - 11.5 (fast, flow), shift 7.6 (slow)
+     -
+     - 0 router violations
+     - 24,836 um2 cells
