@@ -209,7 +209,7 @@ early: $(FLOW_BUILD)/place/tdmap.odb
 	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
 
 # layout picture: macros, pins, cells by clock region and the clock trunk
-PICTURE_STAGE ?= route
+PICTURE_STAGE ?= recover_final
 PICTURE_WIDTH ?= 480
 PICTURE_PNG ?= runs/tdmap_layout.png
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb

@@ -100,4 +100,14 @@ Fast corner::
 ``signoff run --release`` was started afterwards (commit 9d99e29, in the same checkout)
 and stopped after its first checks (lock, size, design and structure passed): it is a
 whole run of about 110 minutes, which would not have ended within the working session.
-It has no verdict.
+
+A second attempt, ``make signoff SIGNOFF_FLAGS="--release -j 4"`` in a clean checkout of
+commit f0fd78e (the release 1.1 layout, rebuilt with a byte-identical trim DEF), ran
+while the power recovery was developed beside it on the same machine. It passed lock,
+design, size, structure, placement, coverage, bench, crossings, grid, equiv, rtl, lvs,
+electrical, parasitics, slack, corners, macros, power, ir and gatesim. The timing audit
+that sdc, exceptions, clocks and constrained share did not finish within its 60 minutes
+(``openroad had not finished after 60 minutes``) after 143 minutes of the run, because
+the machine was loaded by the other runs; these four count as failed. The run was then
+stopped during drc, routing and mutants, so release 1.1 still has no ``--release``
+verdict. Release 1.2 keeps the 1.1 database unchanged as its start.
