@@ -204,6 +204,49 @@ logic is slower now) and hold slack of 184.4 ps or more.
 6,215 hold buffers (at most 7,000). The idle ratio is 2.17% (2.34% in 1.1), the SLVT
 share 12.6% (18.7%), all 16 chains shift at their lengths and the cut chain is caught.
 
+Sign-off
+--------
+
+Two partial runs of ``signoff/tdmap_power.toml`` judged the recovered database of
+commit b126a37. Run sp1 (``--record``) passed lock, size, structure, bench, placement,
+frozen, power, slack and routing and wrote the figures of ``tdmap_power`` into
+``runs/signoff.csv``; its sdc, exceptions and constrained failed, because the timing
+audit of func at SS did not finish within 60 minutes while other runs loaded the machine
+for its first part. Run sp1b passed grid, crossings, equiv, lvs, macros, electrical,
+parasitics, corners and ir (VDD 0.86%, VSS 0.92%) and was stopped by its own time limit
+during drc.
+
+::
+
+    SIGNOFF FAIL tdmap_power (not signed off): 9 passed; failed: sdc, constrained, exceptions; not applicable: record; ...
+    pass total: 70.51 mW on the run test=workload, mode func, corner TT
+    pass hold/shift/SS: 0.000806 ns (at least 0), scan_in[0] to u_bridge.hold_wdata[6]$_DFFE_PP_/SI
+
+.. list-table:: Sign-off slack, ps
+   :header-rows: 1
+
+   * - check
+     - so4 (1.1)
+     - sp1 (1.2)
+   * - setup, func SS / FF
+     - +12.9 / +147.7
+     - +12.1 / +147.8
+   * - hold, func FF
+     - +8.8
+     - +11.3
+   * - hold, shift SS / FF
+     - +10.8 / +8.8
+     - +0.8 / +9.0
+   * - power at TT on the workload
+     - 71.84 mW
+     - 70.51 mW (goal 70.4, missed)
+
+Shift hold at SS fell by 10 ps on the chain input ``scan_in[0]``, whose hold buffer went
+on the flow's reading of its slack. The power figure fell 1.85%, short of the 2% goal,
+which stays open in ``signoff/pending``; so do the three audit checks. Drc, clocks,
+mutants, gatesim, rtl, coverage and goals were not run on the recovered database, and
+there is no whole run and no ``--release`` run.
+
 Not done and unchecked
 ----------------------
 
