@@ -152,7 +152,7 @@ eco: $(FLOW_BUILD)/eco/tdmap.odb
 
 # power and area recovery on the routed, trimmed release 1.1 database:
 # threshold swaps, then the shift hold table and the hold buffer recovery in
-# functional timing, the shift check, and fill
+# functional timing, downsizing, the shift check, and fill
 RECOVER_LIBRARY := flow/recover_procs.tcl
 $(eval $(call layout_stage,recover_vt,trim,$(RECOVER_LIBRARY)))
 
@@ -166,7 +166,8 @@ $(FLOW_BUILD)/recover/tdmap.odb: $(STAMPS)/recover.sha $(FLOW_BUILD)/recover_vt/
 	$(LAYOUT) $(@D)/recover_scan.log flow/recover_scan.tcl > /dev/null || { tail -30 $(@D)/recover_scan.log; exit 1; }
 	$(LAYOUT) $(@D)/recover.log flow/recover.tcl > /dev/null || { tail -30 $(@D)/recover.log; exit 1; }
 
-$(eval $(call layout_stage,recover_shift,recover,$(SHIFT_SDC)))
+$(eval $(call layout_stage,recover_size,recover,$(RECOVER_LIBRARY)))
+$(eval $(call layout_stage,recover_shift,recover_size,$(SHIFT_SDC)))
 $(eval $(call layout_stage,recover_final,recover_shift,))
 recover: $(FLOW_BUILD)/recover_final/tdmap.odb
 

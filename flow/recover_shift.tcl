@@ -1,6 +1,6 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-open_stage recover
+open_stage recover_size
 set ::clock_tree_built 1
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_constraints constraints/tdmap_shift.sdc
