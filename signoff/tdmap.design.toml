@@ -1,11 +1,13 @@
 design = "design.json"
 
-# Every tool's time-out times five. The timing audit of func at SS, one
+# Every tool's time-out times ten. The timing audit of func at SS, one
 # single-threaded session over about 100,000 pins and 1,100 ports, did not
 # finish within the 60 minutes of the default in two runs of release 1.1 and
-# the recovered layout when other runs shared the machine (runs/fourth-signoff.rst,
-# runs/power-recovery.rst); the audit itself is unchanged.
-patience = 5
+# the recovered layout when other runs shared the machine, and at five times
+# it ran past 90 minutes in the release run of 1.1 (runs/fourth-signoff.rst,
+# runs/power-recovery.rst, runs/release-runs.rst); the audit itself is
+# unchanged.
+patience = 10
 
 # the flow's build folder, as make's FLOW_BUILD: -D build=FOLDER
 [vars]
