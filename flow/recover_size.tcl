@@ -132,7 +132,10 @@ foreach threshold $size_thresholds {
         if {$twin eq "" || [cell_setup_slack $inst] < $threshold} continue
         set pins [neighbourhood_pins $inst]
         set slack [neighbourhood_slack $pins]
-        if {[lindex $slack 0] < $setup_guard} continue
+        # An untimed cell, such as a buffer of the scan_en or test_mode trees
+        # that case analysis holds constant in both modes, has no slack to
+        # judge a step by, and sign-off checks its slew all the same.
+        if {[lindex $slack 0] < $setup_guard || [lindex $slack 0] >= 1e9 || [cell_setup_slack $inst] >= 1e9} continue
         lappend batch [list $inst [[$inst getMaster] getName] $twin $pins {*}$slack]
     }
     foreach entry $batch {
@@ -171,7 +174,9 @@ foreach threshold $size_thresholds {
 }
 
 # A step that leaves a slew or load limit broken on the cell's own nets goes
-# back to the cell's first size, until no limit is broken by one.
+# back to the cell's first size, until no limit is broken by one. The slew
+# limit is sign-off's 320 ps as well as the libraries' own.
+set_max_transition 320 [current_design]
 for {set pass 1} {$pass <= 4} {incr pass} {
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
     set back 0
