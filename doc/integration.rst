@@ -167,28 +167,28 @@ count.
      - slow
      - fast
    * - regional gate outputs
-     - 127.7 to 143.2
-     - 85.0 to 94.8
+     - 128.1 to 143.6
+     - 85.2 to 95.0
    * - leaves, earliest to latest
-     - 330.3 to 373.2
-     - 220.1 to 260.7
+     - 330.7 to 373.4
+     - 220.3 to 260.7
    * - mean leaf arrival of each region
-     - 343.3 to 353.6
-     - 229.2 to 238.4
+     - 343.7 to 353.8
+     - 229.4 to 239.1
    * - mean leaf arrival over all leaves
-     - 348.8
-     - 232.0
+     - 349.2
+     - 232.2
    * - skew
      - 42.8
-     - 40.6
+     - 40.5
 
 The detector and decoder budgets in ``constraints/tdmap_func.sdc`` count from the mean
 arrival of ``core_clk`` at the block's registers. The chip must therefore clock the
 detector's and decoder's port registers at the block's mean leaf arrival of each
-corner, 348.8 ps slow and 232.0 ps fast. The latest leaf, 373.2 ps at the slow corner,
+corner, 349.2 ps slow and 232.2 ps fast. The latest leaf, 373.4 ps at the slow corner,
 is within the specification's 380 ps insertion limit. Release 1.1 had its mean leaf at
 348.9 ps slow and 232.1 ps fast (41,970 pins counted, the SRAM pins twice), so a chip
-balanced to 1.1 needs no change. Release 1.0 had its mean leaf at 367.7 ps slow and
+balanced to 1.1 needs no change beyond 0.3 ps. Release 1.0 had its mean leaf at 367.7 ps slow and
 239.6 ps fast; a chip balanced to those figures must move the detector's and
 decoder's port clocks 18.9 ps and 7.6 ps earlier.
 

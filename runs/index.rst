@@ -149,10 +149,21 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
    * - `Power recovery <power-recovery.rst>`_
      - release 1.2 recovery of the rebuilt release 1.1 database through
        ``recover_final``: 57,236 cells on slower flavours, 7,131 of 13,346 hold
-       buffers taken out, standard-cell leakage at SS 6.27 to 4.71 mW, TRUNK PASS
-     - 12.4 (slow, flow)
+       buffers taken out, 7,914 cells one drive smaller, one shift hold buffer;
+       standard-cell leakage at SS 6.27 to 4.70 mW, TRUNK PASS
+     - 6.3 (slow, flow); 11.9 (sign-off, sp2)
      -
-     - 11.5 (fast, flow), shift 7.6 (slow)
+     - 11.5 (fast, flow), shift 22.3 (slow, flow)
      -
      - 0 router violations
-     - 24,836 um2 cells
+     - 24,639 um2 cells
+   * - `Release runs <release-runs.rst>`_
+     - ``--release`` of 1.1 (sr1: SIGNOFF PASS), record run sp2 of the downsized
+       recovery, ``--release`` of 1.2 (sr2, on the database of 306da44: electrical failed
+       on 14,072 pins over the slew limit, since mended in 12f016d but not signed off)
+     - 11.9 (sr2, on 306da44)
+     -
+     - func 11.0 (FF), shift 17.0 (SS), 7.2 (FF)
+     -
+     - 0 router violations
+     - 24,639 um2 cells (sp2)
