@@ -160,7 +160,7 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
    * - `Release runs <release-runs.rst>`_
      - ``--release`` of 1.1 (sr1: SIGNOFF PASS), record run sp2 of the downsized
        recovery, ``--release`` of 1.2 (sr2, on the database of 306da44: electrical failed
-       on 14,072 pins over the slew limit, since mended in 12f016d but not signed off)
+       on 14,072 pins over the slew limit, mended in 12f016d, where sp3 finds one pin over the limit)
      - 11.9 (sr2, on 306da44)
      -
      - func 11.0 (FF), shift 17.0 (SS), 7.2 (FF)

@@ -350,7 +350,7 @@ during drc.
      - 71.84 mW
      - 70.51 mW (goal 70.4, missed)
      - 70.24 mW (met)
-     - power check passed; its figure not yet read
+     - power check passed; the run was stopped before it wrote its figures
 
 Shift hold at SS fell by 10 ps in sp1 on the chain input ``scan_in[0]``, whose hold
 buffer went on the flow's reading of its slack, and missed by 6.7 ps in sp2 after the
@@ -362,7 +362,8 @@ sp2 and the release run sr2.
 The release run sr2 judged the database of 306da44 with the guard's one buffer and
 failed the electrical check (slew on the untimed ``scan_en`` tree, above). Its slack
 comes from its timing reports. The final database of commit 12f016d has not been
-signed off.
+signed off; its electrical check (sp3) finds one pin over the slew limit
+(``runs/release-runs.rst``).
 
 Not done and unchecked
 ----------------------

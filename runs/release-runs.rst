@@ -90,9 +90,10 @@ shift hold guard.
     PASS  ir           2 of 2 items passed, 5211 s
     PASS  drc          3 of 3 items passed, 5301 s
 
-When this record was written, the run was still in its two timing audits (sdc,
-exceptions, constrained and clocks wait on them) and had routing, goals and record
-ahead; its verdict can only be FAIL, because of electrical.
+The run was stopped after about two hours, during its two timing audits (sdc,
+exceptions, constrained and clocks wait on them; routing, goals and record were
+still ahead), to free the machine for a run of the mended database. Its verdict could
+only have been FAIL, because of electrical; no report.json was written.
 
 The slew misses sit on the ``scan_en`` tree: ``rebuffer1499`` and its neighbours drive
 the SE pins of bank flops, and the downsizing had stepped them from BUFx8 to BUFx3.
@@ -103,3 +104,25 @@ reported the slew of their nets, while sign-off checks slew on every net. Commit
 320 ps limit in its limit pass (``runs/power-recovery.rst``). The rebuilt database
 has not been signed off: a whole run takes close to three hours, and it did not fit
 before this record was written.
+
+Electrical and frozen on the mended database (sp3)
+--------------------------------------------------
+
+``signoff run signoff/tdmap_power.toml --only electrical,frozen -j 8`` judged the
+database of commit 12f016d:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 542 s
+    FAIL  electrical
+            fail slew/func/SS: 1 pins over; worst _097868_/Y 0.3392 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst _097868_/Y 0.3392 ns (at most 0.32)
+    SIGNOFF FAIL tdmap_power (not signed off): 1 passed; failed: electrical
+
+The ``scan_en`` tree is clean now, but one inverter that the downsizing stepped from
+INVx2 to INVx1 drives its net at 339.2 ps at SS, 19.2 ps over the limit. The
+downsizing's limit pass read 320 ps or less on the parasitics from before the
+reroute, and the scratch reading after it (its own extraction) found no pin over
+320 ps; sign-off's extraction and the rerouted net put it over. The miss stands in
+``signoff/pending``. The mend is a margin in the limit pass, or a reading after the
+reroute that takes such steps back; neither was made before this record.
