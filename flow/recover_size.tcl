@@ -175,35 +175,104 @@ foreach threshold $size_thresholds {
 
 # A step that leaves a slew or load limit broken on the cell's own nets goes
 # back to the cell's first size, until no limit is broken by one. The slew
-# limit is sign-off's 320 ps as well as the libraries' own.
-set_max_transition 320 [current_design]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
-    set back 0
-    foreach line [split $limits \n] {
-        set pin [lindex $line 0]
-        if {![regexp {^(\S+)/([A-Za-z0-9]+)$} $pin -> name pin_name]} continue
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set suspects [list $name]
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                lappend suspects [[$other getInst] getName]
+# limit is sign-off's 320 ps as well as the libraries' own. The pass returns
+# the cells that it took back.
+proc take_back_over_limits {label} {
+    upvar #0 resized resized block block
+    set taken {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+        set back 0
+        foreach line [split $limits \n] {
+            set pin [lindex $line 0]
+            if {![regexp {^(\S+)/([A-Za-z0-9]+)$} $pin -> name pin_name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set suspects [list $name]
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend suspects [[$other getInst] getName]
+                }
+            }
+            foreach suspect $suspects {
+                if {[dict exists $resized $suspect]} {
+                    replace_cell $suspect [dict get $resized $suspect]
+                    dict unset resized $suspect
+                    lappend taken $suspect
+                    incr back
+                }
             }
         }
-        foreach suspect $suspects {
-            if {[dict exists $resized $suspect]} {
-                replace_cell $suspect [dict get $resized $suspect]
-                dict unset resized $suspect
-                incr back
-            }
+        puts "recover_size: $label limit pass $pass, $back cells back to their first size"
+        if {!$back} break
+    }
+    return $taken
+}
+
+# the signal nets on a list of cells, with their wires destroyed
+proc unroute_nets_of {names} {
+    upvar #0 block block
+    set nets [dict create]
+    foreach name $names {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            dict set nets [$net getName] $net
         }
     }
-    puts "recover_size: limit pass $pass, $back cells back to their first size"
-    if {!$back} break
+    set count 0
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
 }
+
+set_max_transition 320 [current_design]
+take_back_over_limits placed
+
+puts [format "recover_size: worst setup slack %.1f ps slow, %.1f ps fast; worst hold slack %.1f ps slow, %.1f ps fast" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+
+# routing of the changed nets
+# A smaller cell keeps its origin and orientation, so nothing moves, but its
+# pins lie elsewhere: every net on a resized cell is routed again.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+global_route -start_incremental
+set rerouted [unroute_nets_of [dict keys $resized]]
+puts "recover_size: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build/recover_size/drc.rpt -droute_end_iter 64
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts [format "recover_size: routed, worst setup slack %.1f ps slow, worst hold slack %.1f ps slow, %.1f ps fast" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+
+# The routed wires differ from those that the pass above judged: on the first
+# downsized database one inverter's output read 346 ps routed (sign-off read
+# 339 ps) after passing the limit before the reroute. So the pass runs again
+# on the routed nets, with the limit 10 ps under sign-off's for the spread
+# between the two extractions, and the nets of the cells that it takes back
+# are routed once more.
+set_max_transition 310 [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+    set taken [take_back_over_limits "routed round $round"]
+    if {![llength $taken]} break
+    global_route -start_incremental
+    set count [unroute_nets_of $taken]
+    global_route -end_incremental
+    detailed_route -output_drc $build/recover_size/drc_limits$round.rpt -droute_end_iter 64
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    puts "recover_size: routed round $round, $count nets of [llength $taken] cells routed again"
+}
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+set over [llength [regexp -all -inline -line {^\S+/\S+\s} $limits]]
+puts "recover_size: $over pins over a slew or load limit (slew 310 ps) after the reroute"
+set_max_transition 320 [current_design]
 
 set list [open $build/recover_size/resized.txt w]
 set classes [dict create]
@@ -217,36 +286,6 @@ puts "recover_size: [dict size $resized] cells smaller, [llength $data_cells] da
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
     puts "recover_size: $class $count"
 }
-puts [format "recover_size: worst setup slack %.1f ps slow, %.1f ps fast; worst hold slack %.1f ps slow, %.1f ps fast" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-
-# routing of the changed nets
-# A smaller cell keeps its origin and orientation, so nothing moves, but its
-# pins lie elsewhere: every net on a resized cell is routed again.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-global_route -start_incremental
-set nets [dict create]
-dict for {name master} $resized {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        dict set nets [$net getName] $net
-    }
-}
-set rerouted 0
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "recover_size: $rerouted nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build/recover_size/drc.rpt -droute_end_iter 64
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-puts [format "recover_size: routed, worst setup slack %.1f ps slow, worst hold slack %.1f ps slow, %.1f ps fast" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 
 # repair of ends that miss hold, as after the hold buffer recovery: none is
 # expected, since the steps only slow the cells down
