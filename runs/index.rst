@@ -148,22 +148,23 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
    * - `Power recovery <power-recovery.rst>`_
      - release 1.2 recovery of the rebuilt release 1.1 database through
-       ``recover_final``: 57,236 cells on slower flavours, 7,131 of 13,346 hold
-       buffers taken out, 7,914 cells one drive smaller, one shift hold buffer;
-       standard-cell leakage at SS 6.27 to 4.70 mW, TRUNK PASS
-     - 6.3 (slow, flow); 11.9 (sign-off, sp2)
+       ``recover_final`` (commit c68dd66): 57,236 cells on slower flavours, 7,131 of
+       13,346 hold buffers taken out, 5,803 cells one drive smaller, four shift hold
+       buffers; standard-cell leakage at SS 6.27 to 4.70 mW (pr5), TRUNK PASS
+     - 12.0 (slow, flow); 12.1 (sign-off, sr3)
      -
-     - 11.5 (fast, flow), shift 22.3 (slow, flow)
+     - 11.5 (fast, flow), shift 22.1 (slow, flow)
      -
      - 0 router violations
-     - 24,639 um2 cells
+     - 24,710 um2 cells (sr3)
    * - `Release runs <release-runs.rst>`_
-     - ``--release`` of 1.1 (sr1: SIGNOFF PASS), record run sp2 of the downsized
-       recovery, ``--release`` of 1.2 (sr2, on the database of 306da44: electrical failed
-       on 14,072 pins over the slew limit, mended in 12f016d, where sp3 finds one pin over the limit)
-     - 11.9 (sr2, on 306da44)
+     - ``--release`` of 1.1 (sr1: SIGNOFF PASS); of 1.2: sr2 on 306da44 (electrical
+       failed), sp3 and sp4 (electrical mended in c68dd66), record run sp5, and sr3 on
+       c68dd66: 29 checks passed, record failed on five audit figures never recorded
+       (sp6 records them)
+     - 12.1 (sr3)
      -
-     - func 11.0 (FF), shift 17.0 (SS), 7.2 (FF)
+     - func 8.3 (FF), shift 18.4 (SS), 7.8 (FF), sr3
      -
-     - 0 router violations
-     - 24,639 um2 cells (sp2)
+     - 0 router violations, 0 DRC violations (sr3)
+     - 24,710 um2 cells (sr3)

@@ -22,7 +22,10 @@ f0fd78e); run pr2 is the first recovered database (stage ``recover_final`` of co
 9d71abd, threshold swaps and hold buffer removal); run pr4 is the final database of
 release 1.2 (commit 12f016d, downsized, with the four buffers of the shift hold
 guard). Run pr3, on the database of commit 306da44 that downsized the untimed
-``scan_en`` buffers too, gave 156.60 mW in all and 87.81 mW in standard cells. The SRAM figures rest on typical-only
+``scan_en`` buffers too, gave 156.60 mW in all and 87.81 mW in standard cells. Run
+pr5 is the final database of commit c68dd66, where the downsizing takes 9 of pr4's
+steps back (below): no group moves by more than 0.002 mW from pr4 (156.637 mW in all,
+87.851 mW in standard cells, leakage at SS 4.700 mW), and the tables keep pr4's figures. The SRAM figures rest on typical-only
 views and do not change.
 
 .. list-table:: Power at TT by group, mW (internal / switching / leakage = total)
@@ -200,11 +203,25 @@ With the rule on untimed cells (commit 12f016d), 5,812 cells became smaller:
 1,743 hold buffers, 392 flops, 3,381 other buffers and inverters and 296 logic cells
 (BUFx4 to BUFx2 1,613, INVx2 to INVx1 1,582, BUFx3 to BUFx2 574, SDFHx2 to SDFHx1 311,
 INVx3 to INVx2 248, BUFx4 to BUFx3 231, INVx3 to INVx1 182, and smaller classes). The
-router rerouted 11,014 nets, and the flow's worst setup at SS came out at 12.0 ps. A
-scratch session with the functional constraints less their case analysis and a 320 ps
-limit at SS (``report_check_types -max_slew``) counted 7,206 pins over on the database
-of 306da44, none on that of release 1.1 and none on the new one; it is a
-scratch reading, not a project check.
+router rerouted 11,014 nets, and the flow's worst setup at SS came out at 12.0 ps.
+Sign-off's electrical check (sp3) then found one pin over the slew limit at SS:
+``_097868_/Y``, an inverter stepped from INVx2 to INVx1 that drives two SRAM data
+pins, at 339.2 ps. The limit pass had judged it on the wires from before the reroute.
+A scratch session had counted no pin over 320 ps on this database, but it extracted
+without ``-for_timing``, so its timing saw no wires at all; the count of 7,206 pins
+it gave on the database of 306da44 came from pin loads alone. With wires, the same
+session reads 346.4 ps on ``_097868_/Y`` and three more pins between 321 and 324 ps
+(``hold26381/A``, ``rebuffer3255/Y``, ``_097802_/Y``), which sign-off read under the
+limit.
+
+So the limit pass now runs a second time on the routed, extracted nets (commit
+c68dd66), at 310 ps, 10 ps under sign-off's limit for the spread between the flow's
+extraction and sign-off's (7.2 ps on ``_097868_/Y``): it took 9 cells back to their
+first size, and the router routed their 17 nets again; a second round found nothing
+over the limit. 5,803 cells stay smaller, and the flow's timing did not move (setup
+SS 12.0 ps, hold FF 11.5 ps, shift 22.1 / 10.3 ps). The scratch session, now with
+wires, counts no pin over 320 ps; it is a scratch reading, not a project check.
+Sign-off's electrical check on this database (sp4, ``runs/release-runs.rst``) passed.
 
 ``recover_shift`` first repaired shift hold only if an end missed, and found none. Two faults
 of earlier versions showed there. Lowering the table's shift slack only for buffers
@@ -263,7 +280,13 @@ Results
      - 32.9
      - 11.5
      - 2.0 / 10.5 (recover_shift, before the guard)
-   * - recover_final (1.2, 12f016d)
+   * - recover_final (12f016d)
+     - 12.0
+     - 148.3
+     - 32.9
+     - 11.5
+     - 22.1 / 10.3 (recover_shift, after the guard)
+   * - recover_final (1.2, c68dd66)
      - 12.0
      - 148.3
      - 32.9
@@ -280,8 +303,11 @@ LVT to RVT, 4,645 from SLVT to LVT and 3,757 from SLVT to RVT; the downsizing ch
 7,914, some of them swapped too. The frozen check of sign-off passed in sp2 with
 ``cells_added`` 0, ``cells_removed`` 7,131 (all hold buffers), ``cells_resized`` 63,853,
 ``cells_moved`` 0 and ``nets_rerouted`` 26,271 (sp1, before the downsizing: 57,236
-resized, 13,710 rerouted). The final database of commit 12f016d resizes fewer cells
-and adds the four buffers of the shift hold guard; no frozen check has judged it yet.
+resized, 13,710 rerouted). On the final database of commit c68dd66, which resizes
+fewer cells and adds the four buffers of the shift hold guard, the frozen check (sp4)
+passed with ``cells_added`` 4 (the guard's buffers), ``cells_removed`` 7,131,
+``cells_resized`` 61,746, ``cells_moved`` 0 and ``nets_rerouted`` 24,105, and no
+change in logic, clock tree, placement, pins, pin order or outline.
 Cell area fell from 25,378 to 24,710 um2 (24,836 after the first attempt, 24,639 in
 the database of 306da44).
 
@@ -291,13 +317,14 @@ leaves came up to 0.1 ps earlier, since RVT flops load their clock pins 3% less,
 the gate enables kept setup slack of 139.6 ps or more (172.5 ps in 1.1, since the
 enable logic is slower) and hold slack of 184.4 ps or more. ``runs/trunk-recover.txt``
 now holds the report on the final database of release 1.2 (``make trunk
-TRUNK_STAGE=recover_final`` on commit 12f016d): TRUNK PASS, gates 128.1 to 143.6 ps
+TRUNK_STAGE=recover_final`` on commit 12f016d, and the same report, line for line,
+on commit c68dd66): TRUNK PASS, gates 128.1 to 143.6 ps
 slow (0.4 to 0.5 ps later than in 1.1, as the router moved clock wires beside rerouted
 nets), insertion 373.4 and 260.7 ps, skew 42.8 and 40.5 ps, the mean leaf 349.2 and
 232.2 ps (348.9 and 232.1 in 1.1), and gate enables with setup slack of 142.8 ps or
 more and hold slack of 184.3 ps or more.
 
-``make recover-targets`` passes on the final database (pr4): standard-cell leakage at SS
+``make recover-targets`` passes on the final database (pr4, and pr5 on c68dd66 with the same figures): standard-cell leakage at SS
 4.700 mW (at most 5.0) and 6,219 hold buffers (at most 7,000). The power report's own
 setup session reads the worst data cell at 7.5 ps at SS, and the worst hold at FF at
 the ends of the hold buffer chains at 6.3 ps in func and in shift. The idle ratio is
@@ -331,26 +358,31 @@ during drc.
      - sp1 (first attempt)
      - sp2 (downsized, before the guard)
      - sr2 (306da44 and the guard)
+     - sp5 and sr3 (1.2, c68dd66)
    * - setup, func SS / FF
      - +12.9 / +147.7
      - +12.1 / +147.8
      - +11.9 / +147.6
      - +11.9 / +147.6
+     - +12.1 / +147.9
    * - hold, func FF
      - +8.8
      - +11.3
      - +11.0
      - +11.0
+     - +8.3
    * - hold, shift SS / TT / FF
      - +10.8 / +12.3 / +8.8
      - +0.8 / +10.4 / +9.0
      - -6.7 / +4.2 / +7.2
      - +17.0 / +16.2 / +7.2
+     - +18.4 / +17.3 / +7.8
    * - power at TT on the workload
      - 71.84 mW
      - 70.51 mW (goal 70.4, missed)
      - 70.24 mW (met)
      - power check passed; the run was stopped before it wrote its figures
+     - 70.25 mW (met)
 
 Shift hold at SS fell by 10 ps in sp1 on the chain input ``scan_in[0]``, whose hold
 buffer went on the flow's reading of its slack, and missed by 6.7 ps in sp2 after the
@@ -361,9 +393,11 @@ sp2 and the release run sr2.
 
 The release run sr2 judged the database of 306da44 with the guard's one buffer and
 failed the electrical check (slew on the untimed ``scan_en`` tree, above). Its slack
-comes from its timing reports. The final database of commit 12f016d has not been
-signed off; its electrical check (sp3) finds one pin over the slew limit
-(``runs/release-runs.rst``).
+comes from its timing reports. The database of commit 12f016d failed the electrical
+check on one pin (sp3). The final database, of commit c68dd66, passed every check of
+the release run sr3 but record, which missed five audit figures that no record run had
+written; its slack equals sp5's column above, and the table of sr3 against sr1 by mode
+and corner is in ``runs/release-runs.rst``.
 
 Not done and unchecked
 ----------------------
@@ -377,5 +411,5 @@ rerouted nets, which no rule of the recovery bounds: on the database of 306da44 
 flow's worst setup at SS fell from 12.4 to 6.3 ps on a path without a resized cell,
 which the power report's own session (one corner, the DEF and its own extraction)
 read at -0.6 ps, while sign-off put its worst setup path at 11.9 ps (sp2). That spread
-between the readings was not explained. On the final database the flow reads 12.0 ps
-and the power report 7.5 ps; sign-off has not judged it.
+between the readings was not explained. On the final database the flow reads 12.0 ps,
+the power report 7.5 ps and sign-off 12.1 ps (sp5).

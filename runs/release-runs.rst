@@ -121,8 +121,157 @@ database of commit 12f016d:
 
 The ``scan_en`` tree is clean now, but one inverter that the downsizing stepped from
 INVx2 to INVx1 drives its net at 339.2 ps at SS, 19.2 ps over the limit. The
-downsizing's limit pass read 320 ps or less on the parasitics from before the
-reroute, and the scratch reading after it (its own extraction) found no pin over
-320 ps; sign-off's extraction and the rerouted net put it over. The miss stands in
-``signoff/pending``. The mend is a margin in the limit pass, or a reading after the
-reroute that takes such steps back; neither was made before this record.
+downsizing's limit pass read 320 ps or less on the wires from before the reroute. A
+scratch session after it had counted no pin over 320 ps, but that session extracted
+without ``-for_timing``, so its timing saw no wires; read again with them, it gives
+346.4 ps on this pin (``runs/power-recovery.rst``). The miss stood in
+``signoff/pending`` until the mend below.
+
+Electrical and frozen on the final database (sp4)
+-------------------------------------------------
+
+Commit c68dd66 runs the downsizing's limit pass a second time on the routed nets, at
+310 ps; it took 9 cells back and routed their 17 nets again. ``signoff run
+signoff/tdmap_power.toml --only electrical,frozen -j 6``, with the pending row still in
+place, judged that database:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 529 s
+            note: placement: frozen.except allows 7131 changes
+    FAIL  electrical   13 of 14 items passed, 2208 s
+            fail pending/*: nothing fails under the pending row tdmap_power:electrical: remove the row
+            note: neither Liberty nor the SDC limits fanout
+
+Every slew, load and fanout item passed; the one failing item is the pending row
+itself, which sign-off fails once nothing under it fails. Commit 966a44d took the row
+out, and ``signoff/pending`` is empty.
+
+A ``--record --release`` run in one (``make signoff SIGNOFF_FLAGS="--record
+--release -j 8"``) stops at once with ``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``, so the record run and the release
+run of 1.2 are two runs, below.
+
+Record run of the final database (sp5)
+---------------------------------------
+
+``signoff run signoff/tdmap_power.toml --only slack,power,size --record -j 8`` on the
+database of commit c68dd66 renewed the figures that the recovery had moved since sp2
+(commit 6e28747)::
+
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  slack        36 of 36 items passed, 2445 s
+    PASS  power        4 of 4 items passed, 2797 s
+    N/A   record       5 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=92130 power_mw=70.253 period_ns=0.694 setup_slack_ns=0.01211 hold_slack_ns=0.007772
+
+The hold figure moved from -6.7 ps (sp2, before the shift hold guard) to +7.8 ps, more
+than the record's 2% of the period, so a release run against the old row would have
+failed.
+
+Release run of 1.2 (sr3)
+------------------------
+
+``make signoff SIGNOFF_CONFIGS=tdmap_power SIGNOFF_FLAGS="--release -j 8"`` ran in a
+clean checkout of commit 6e28747. Its build folder was the clean build used by sr2, in
+which make rebuilt ``recover_size``, ``recover_shift``, ``recover_final``, the GDS and
+the views from the committed scripts; the ``recover_final`` DEF is byte-identical to
+that of the working build. The run took 163 minutes::
+
+    PASS  lock, size, design, bench, structure, placement, coverage, grid, equiv,
+          mutants, frozen, rtl, crossings, lvs, macros, electrical, parasitics,
+          slack, corners, gatesim, power, ir, drc, routing, exceptions,
+          constrained, clocks, sdc, goals
+    FAIL  record       15 of 16 items passed, 0 s
+            fail listed: 5 figures are not in runs/signoff.csv (--record writes them): die_aspect, excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL tdmap_power (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check that judges the design passed. The record check failed because the
+configuration's rows in ``runs/signoff.csv`` lack the five figures of the timing audits:
+the record runs of the recovery (sp2, sp5) left those checks out, and the one run that
+reached them (sr2) was stopped before it wrote figures. Every recorded figure lay within
+its 2% band. The five figures equal those of release 1.1 (exceptions 14, excepted
+endpoints 198, timed endpoints 176,142, max delays 15.694 ns, die aspect 1.3962).
+
+Figures of sr3 against sr1 (release 1.1):
+
+.. list-table:: Sign-off slack by mode and corner, ps
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, sr1
+     - setup, sr3
+     - hold, sr1
+     - hold, sr3
+   * - func SS
+     - +12.9
+     - +12.1 (-0.8)
+     - +32.4
+     - +32.5
+   * - func TT
+     - +103.3
+     - +103.4
+     - +19.9
+     - +19.8 (-0.1)
+   * - func FF
+     - +147.7
+     - +147.9
+     - +8.8
+     - +8.3 (-0.4)
+   * - shift SS
+     - +7,266.3
+     - +7,086.2 (-180.1)
+     - +10.8
+     - +18.4
+   * - shift TT
+     - +7,495.7
+     - +7,377.0 (-118.7)
+     - +12.3
+     - +17.3
+   * - shift FF
+     - +7,617.9
+     - +7,536.6 (-81.3)
+     - +8.8
+     - +7.8 (-1.0)
+
+.. list-table:: Other sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - sr1 (1.1)
+     - sr3 (1.2)
+   * - power at TT on the workload, mW (goal 70.4)
+     - 71.84
+     - 70.25
+   * - internal / switching / leakage, mW
+     - 30.47 / 8.94 / 3.14
+     - 29.41 / 8.63 / 2.92
+   * - clock / sequential / combinational / SRAM, mW
+     - 6.09 / 9.52 / 8.59 / 47.65
+     - 6.07 / 8.87 / 7.67 / 47.65
+   * - IR drop VDD / VSS
+     - 0.87% / 0.93%
+     - 0.86% / 0.92%
+   * - clock latency / skew / port skew, ps
+     - 337.9 / 50.2 / 23.2
+     - 336.3 / 49.4 / 22.3
+   * - worst slew at SS, ps (limit 320)
+     - not noted
+     - 308.2 (``_098586_/Y``)
+   * - placed cells / cell area, um2
+     - 124,571 / 25,378
+     - 117,444 / 24,710
+   * - wire length, um / vias
+     - 1,225,634 / 1,506,932
+     - 1,219,369 / 1,505,381
+   * - router violations / DRC violations / LVS
+     - 0 / 0 / pass
+     - 0 / 0 / pass
+   * - frozen: added / removed / resized / moved / rerouted
+     - (no frozen check on 1.1)
+     - 4 / 7,131 / 61,746 / 0 / 24,105
+
+The setup drops in shift are on scan paths at the 10 ns shift period and leave over
+7 ns. Hold at FF fell by 0.4 ps in func and 1.0 ps in shift, to +8.3 and +7.8 ps: the
+recovery took hold buffers out and made cells smaller where the flow read 16 ps or
+more of hold, and sign-off reads the worst ends a few ps lower than the flow.
