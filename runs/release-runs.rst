@@ -186,6 +186,12 @@ that of the working build. The run took 163 minutes::
             fail listed: 5 figures are not in runs/signoff.csv (--record writes them): die_aspect, excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
     SIGNOFF FAIL tdmap_power (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+After sign-off, the same ``make signoff`` ran the trunk report (TRUNK PASS, equal line
+for line to ``runs/trunk-recover.txt``), the project checks (SLVT share 12.6%, 16
+chains shifted and the cut chain caught, idle ratio 2.19%), the power report (equal to
+pr5 but for its session times) and ``make recover-targets`` (PASS); make exited 1 on
+the sign-off verdict alone, after 174 minutes in all.
+
 Every check that judges the design passed. The record check failed because the
 configuration's rows in ``runs/signoff.csv`` lack the five figures of the timing audits:
 the record runs of the recovery (sp2, sp5) left those checks out, and the one run that
