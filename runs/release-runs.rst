@@ -281,3 +281,22 @@ The setup drops in shift are on scan paths at the 10 ns shift period and leave o
 7 ns. Hold at FF fell by 0.4 ps in func and 1.0 ps in shift, to +8.3 and +7.8 ps: the
 recovery took hold buffers out and made cells smaller where the flow read 16 ps or
 more of hold, and sign-off reads the worst ends a few ps lower than the flow.
+
+Record of the audit figures (sp6)
+---------------------------------
+
+``signoff run signoff/tdmap_power.toml --only exceptions,constrained,goals,placement
+--record -j 4`` on the same database wrote the five missing rows and renewed the cell
+area::
+
+    PASS  placement    4 of 4 items passed, 133 s
+    PASS  exceptions   3 of 3 items passed, 7868 s
+    PASS  constrained  19 of 19 items passed, 7870 s
+    ERROR goals        3 of 5 items passed, 0 s
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+    figures: die_area_um2=72849 core_area_um2=71671 cell_area_um2=24710 timed_endpoints=1.7614e+05 exceptions=14 excepted_endpoints=198 max_delays_ns=15.694 die_aspect=1.3962
+
+The goals error is that run's own selection: the bench and power checks, whose figures
+two goals judge, were left out of it (sr3 passed all five goals). With these rows
+committed, the release run of 1.2 is still to be run again; it was not started, since
+it takes about 175 minutes.

@@ -23,12 +23,17 @@ tdmap_power,bench_busy_start_ns,14433.5
 tdmap_power,bench_cycles_per_symbol,1038
 tdmap_power,bench_idle_end_ns,21088.2
 tdmap_power,bench_idle_start_ns,18312.2
-tdmap_power,cell_area_um2,24638.7
+tdmap_power,cell_area_um2,24710.2
 tdmap_power,core_area_um2,71671
 tdmap_power,die_area_um2,72848.6
+tdmap_power,die_aspect,1.39622
+tdmap_power,excepted_endpoints,198
+tdmap_power,exceptions,14
 tdmap_power,hold_slack_ns,0.007772
+tdmap_power,max_delays_ns,15.694
 tdmap_power,period_ns,0.694
 tdmap_power,power_mw,70.2532
 tdmap_power,setup_slack_ns,0.01211
 tdmap_power,synth_cells,92130
+tdmap_power,timed_endpoints,176142
 tdmap_power,wire_length_um,1.21878e+06
