@@ -168,3 +168,12 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations, 0 DRC violations (sr3)
      - 24,710 um2 cells (sr3)
+   * - `Hold spread at FF <hold-spread.rst>`_
+     - timing of ``recover_final`` at FF, from the flow's extraction (hs1) and from
+       sign-off's SPEF of sr4 (hs2)
+     -
+     -
+     - func 11.55 (hs1), 8.33 (hs2)
+     -
+     -
+     -
