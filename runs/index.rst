@@ -159,15 +159,15 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      - 24,710 um2 cells (sr3)
    * - `Release runs <release-runs.rst>`_
      - ``--release`` of 1.1 (sr1: SIGNOFF PASS); of 1.2: sr2 on 306da44 (electrical
-       failed), sp3 and sp4 (electrical mended in c68dd66), record run sp5, and sr3 on
-       c68dd66: 29 checks passed, record failed on five audit figures never recorded
-       (sp6 recorded them, commit f18d72e)
-     - 12.1 (sr3)
+       failed), sp3 and sp4 (electrical mended in c68dd66), record run sp5, sr3 on
+       c68dd66 (29 checks passed, record failed on five audit figures never recorded),
+       sp6 (recorded them), and sr4 on commit a71225a: SIGNOFF PASS, 30 checks
+     - 12.1 (sr4)
      -
-     - func 8.3 (FF), shift 18.4 (SS), 7.8 (FF), sr3
+     - func 8.3 (FF), shift 18.4 (SS), 7.8 (FF), sr4
      -
-     - 0 router violations, 0 DRC violations (sr3)
-     - 24,710 um2 cells (sr3)
+     - 0 router violations, 0 DRC violations (sr4)
+     - 24,710 um2 cells (sr4)
    * - `Hold spread at FF <hold-spread.rst>`_
      - timing of ``recover_final`` at FF, from the flow's extraction (hs1) and from
        sign-off's SPEF of sr4 (hs2)

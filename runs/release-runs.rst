@@ -1,5 +1,5 @@
-Release runs of 1.1 and 1.2 (sr1, sp2, sr2)
-============================================
+Release runs of 1.1 and 1.2 (sr1 to sr4)
+========================================
 
 Release run of 1.1 (sr1)
 ------------------------
@@ -300,3 +300,45 @@ The goals error is that run's own selection: the bench and power checks, whose f
 two goals judge, were left out of it (sr3 passed all five goals). With these rows
 committed, the release run of 1.2 is still to be run again; it was not started, since
 it takes about 175 minutes.
+
+Release run of 1.2 (sr4): SIGNOFF PASS
+--------------------------------------
+
+``make signoff SIGNOFF_CONFIGS=tdmap_power SIGNOFF_FLAGS="--release -j 8"`` ran in a
+clean checkout of commit a71225a, which holds sp6's rows, with the build folder of sr3.
+Make rebuilt nothing but the two GDS merges (their rule follows dates, and the
+checkout's files are new); every layout stage's content hash was unchanged, so the
+database is that of sr3 (commit c68dd66). Sign-off took 155 minutes and make 166 in all::
+
+    PASS  frozen       7 of 7 items passed, 1131 s
+    PASS  lvs          7 of 7 items passed, 2105 s
+    PASS  power        4 of 4 items passed, 3144 s
+    PASS  ir           2 of 2 items passed, 4143 s
+    PASS  electrical   13 of 13 items passed, 4270 s
+    PASS  slack        36 of 36 items passed, 4297 s
+    PASS  drc          3 of 3 items passed, 5241 s
+    PASS  routing      6 of 6 items passed, 8975 s
+    PASS  exceptions   3 of 3 items passed, 9264 s
+    PASS  constrained  19 of 19 items passed, 9267 s
+    PASS  sdc          22 of 22 items passed, 9268 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tdmap_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other 17 checks (lock, size, design, bench, structure, placement, coverage, grid,
+crossings, mutants, equiv, rtl, macros, parasitics, corners, gatesim, clocks) passed
+as well. Every figure equals sr3's (the table above): setup +12.1 ps (func SS), hold
++7.8 ps (shift FF) and +8.3 ps (func FF), power 70.253 mW, IR drop 0.92%, worst slew
+308.2 ps at SS (``_098586_/Y``), frozen 4 / 7,131 / 61,746 / 0 / 24,105.
+
+After sign-off the same make run passed the trunk report (TRUNK PASS, equal line for
+line to ``runs/trunk-recover.txt``), the project checks (SLVT share 12.6%, 16 chains
+shifted at their lengths, the cut chain 7 caught, idle ratio 2.19%), the power report
+and ``make recover-targets`` (standard-cell leakage at SS 4.70 mW against 5.0, 6,219
+hold buffers against 7,000), and make exited 0.
+
+This is release 1.2. The base configuration ``signoff/tdmap.toml`` keeps release 1.1's
+verdict from sr1 (commit d093daa): since then none of its inputs changed but the
+configuration's time-out factor (``patience`` 5 to 10) and ``signoff/pending``, and its
+rows in ``runs/signoff.csv`` are those sr1 compared.
+
