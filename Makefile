@@ -111,7 +111,11 @@ GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavo
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-$(FLOW_BUILD)/%/tdmap.gds: $(FLOW_BUILD)/%/tdmap.odb scripts/merge_gds.py
+# redone when the DEF or the merge script changes in content, not in date
+.PRECIOUS: $(STAMPS)/gds_%.sha
+$(STAMPS)/gds_%.sha: FORCE $(FLOW_BUILD)/%/tdmap.odb
+	$(call stage_hash,$(FLOW_BUILD)/$*/tdmap.def scripts/merge_gds.py,gds merge)
+$(FLOW_BUILD)/%/tdmap.gds: $(STAMPS)/gds_%.sha $(FLOW_BUILD)/%/tdmap.odb
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$*/tdmap.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/$*/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$*/gds.log; exit 1; }
