@@ -306,8 +306,8 @@ Release run of 1.2 (sr4): SIGNOFF PASS
 
 ``make signoff SIGNOFF_CONFIGS=tdmap_power SIGNOFF_FLAGS="--release -j 8"`` ran in a
 clean checkout of commit a71225a, which holds sp6's rows, with the build folder of sr3.
-Make rebuilt nothing but the two GDS merges (their rule follows dates, and the
-checkout's files are new); every layout stage's content hash was unchanged, so the
+Make rebuilt nothing but the two GDS merges (their rule followed dates, and the
+checkout's files are new; since commit b669ebf it follows their content); every layout stage's content hash was unchanged, so the
 database is that of sr3 (commit c68dd66). Sign-off took 155 minutes and make 166 in all::
 
     PASS  frozen       7 of 7 items passed, 1131 s
