@@ -161,7 +161,8 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      - ``--release`` of 1.1 (sr1: SIGNOFF PASS); of 1.2: sr2 on 306da44 (electrical
        failed), sp3 and sp4 (electrical mended in c68dd66), record run sp5, sr3 on
        c68dd66 (29 checks passed, record failed on five audit figures never recorded),
-       sp6 (recorded them), and sr4 on commit a71225a: SIGNOFF PASS, 30 checks
+       sp6 (recorded them), and sr4 on commit a71225a: SIGNOFF PASS, 30 checks; the
+       base configuration on the same commit, sr5: SIGNOFF PASS
      - 12.1 (sr4)
      -
      - func 8.3 (FF), shift 18.4 (SS), 7.8 (FF), sr4

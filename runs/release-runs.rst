@@ -1,4 +1,4 @@
-Release runs of 1.1 and 1.2 (sr1 to sr4)
+Release runs of 1.1 and 1.2 (sr1 to sr5)
 ========================================
 
 Release run of 1.1 (sr1)
@@ -337,8 +337,28 @@ shifted at their lengths, the cut chain 7 caught, idle ratio 2.19%), the power r
 and ``make recover-targets`` (standard-cell leakage at SS 4.70 mW against 5.0, 6,219
 hold buffers against 7,000), and make exited 0.
 
-This is release 1.2. The base configuration ``signoff/tdmap.toml`` keeps release 1.1's
-verdict from sr1 (commit d093daa): since then none of its inputs changed but the
-configuration's time-out factor (``patience`` 5 to 10) and ``signoff/pending``, and its
-rows in ``runs/signoff.csv`` are those sr1 compared.
+This is release 1.2.
+
+Release run of the base configuration on the same commit (sr5): SIGNOFF PASS
+-----------------------------------------------------------------------------
+
+After sr4, ``make signoff SIGNOFF_CONFIGS=tdmap SIGNOFF_FLAGS="--release -j 12"`` ran in
+the same checkout of commit a71225a and build folder, on the release 1.1 database
+(``final``) that make rebuilds unchanged. Since sr1 none of the base configuration's
+inputs had changed but its time-out factor (``patience`` 5 to 10) and
+``signoff/pending``. Sign-off took 126 minutes, make 139::
+
+    PASS  slack        36 of 36 items passed, 2611 s
+    PASS  drc          3 of 3 items passed, 3020 s
+    PASS  ir           2 of 2 items passed, 3512 s
+    PASS  routing      6 of 6 items passed, 7414 s
+    PASS  sdc          22 of 22 items passed, 7542 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tdmap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal sr1's (setup +12.9 ps, hold +8.8 ps, power 71.839 mW, cell area
+25,378 um2). The trunk report (TRUNK PASS, 41,953 leaves of 41,953 expected, insertion
+373.2 / 260.7 ps, skew 42.8 / 40.6 ps), the project checks (SLVT share 18.7%, 16 chains
+shifted, the cut chain caught, idle ratio 2.34%) and the power report passed after it,
+and make exited 0. Both configurations therefore pass ``--release`` on commit a71225a.
 
