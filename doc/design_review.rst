@@ -133,3 +133,67 @@ test or run that does not exist yet is marked planned.
      - Seven beat slots at the port; the deparser grants a read only for beats that
        fit.
      - test=decstall, latency assertion in ``tdmap_deparse``, passing
+
+Revision 1
+----------
+
+The plan of revision 1 (doc/revision1.rst, the saturation event and the revision
+field) was reviewed against the specification alone, before its RTL was written
+(V1 to V8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The stated latency left out the step from the pending register to the request
+       and a late synchronizer, and "about" gave no bound that a test can check.
+     - high
+     - "Saturation" gives the request within 8 ``core_clk`` cycles of the beat, the bit
+       at the third or fourth ``cfg_clk`` edge of the request, without "about".
+     - planned: revision 1 bench
+   * - V2
+     - The bound started at an internal point, and ``cfg_irq`` lags the bit by one
+       ``cfg_clk`` cycle without the text saying so.
+     - medium
+     - The bound starts at the edge that takes the beat and names ``cfg_irq``'s cycle.
+     - planned: revision 1 bench
+   * - V3
+     - With the channel busy, the latency and the window of a write of 1 were open.
+     - medium
+     - Worst case 16 ``core_clk`` plus 12 ``cfg_clk`` cycles, and the write's window
+       given in pin terms, order free in between.
+     - planned: revision 1 bench
+   * - V4
+     - A ``sat_stage2`` on an inferred gate, or a tag that holds through bubbles, would
+       set the bit in a detector gap or when the input gate reopens.
+     - medium
+     - ``sat_stage2`` loads on every ``clk_input`` edge below ``u_cg_input``, with
+       ``valid_stage1`` 0 in every cycle without a new tone; the tail cycles clear it.
+     - planned: revision 1 bench
+   * - V5
+     - Dropped beats (FIRST_LATE), ``det_data`` without a transfer and held beats were
+       not listed as never setting the bit, and no check put a clip on a dropped tone.
+     - medium
+     - Listed in "Saturation".
+     - planned: revision 1 bench, clips on dropped tones only
+   * - V6
+     - ``x`` = -16 clips at unity weight, which the text did not say.
+     - low
+     - Stated in "Saturation", with the boundary weights of both signs.
+     - planned: revision 1 bench, boundary pairs
+   * - V7
+     - Unlisted register bits had no stated behaviour.
+     - low
+     - They read 0 and ignore writes, in both revisions.
+     - planned: revision 1 bench
+   * - V8
+     - No run of the test plan named the saturation cases.
+     - low
+     - The test plan names them.
+     - planned: revision 1 bench

@@ -215,6 +215,53 @@ Each LLR ``x`` of a kept tone with weight ``w`` becomes
 
 where ``sat15`` limits to the range -15 to +15. A weight of 32 is unity.
 
+Saturation (revision 1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 1 (``ID[7:4]`` = 1), ``ERROR.SATURATION`` (bit 6) is set when ``sat15``
+clips an LLR of a kept data tone, that is, when ``floor((x * w + 16) / 32)`` lies
+outside -15 to +15. A result of exactly -15 or +15 does not set it. Note that with
+``w`` of 31 or less no LLR clips, while ``x`` = -16 clips from ``w`` = 32 (unity) on and
+``x`` = +15 from ``w`` = 34 on. Only tones that the selector keeps count. Fill tones
+(every LLR 0) never set the bit, nor do dropped tones (mask codes 0, 2 and 3,
+segments outside ``SEG_MASK``, tones beyond N_SD), beats dropped with FIRST_LATE, or
+``det_data`` in a cycle without a transfer. A beat held after an early ``det_first``
+counts once it is taken as beat 0 of its symbol. The bit tells software that the
+detector's scaling or the weights drive the LLRs into the limit. The LLRs themselves
+are limited as in revision 0.
+
+The clip is an error event like the others, and reaches ``ERROR`` through the event
+channel of the register bridge (``cfg_clk`` side), so every rule for ``ERROR`` bits
+holds for it:
+
+- Clips that come faster than the channel carries them merge: the event is held
+  pending and sets the bit once. The bit does not count clips.
+- Latency. With room in every lane, the channel's request for a clip rises within 8
+  ``core_clk`` cycles of the ``core_clk`` edge that takes the beat. The bit is set at
+  the third rising ``cfg_clk`` edge at which the request is 1, or the fourth when a
+  synchronizer resolves late, and ``cfg_irq`` follows one ``cfg_clk`` cycle later.
+  While the channel carries an earlier event, the request waits for the end of that
+  transfer, at most 8 ``cfg_clk`` and 8 ``core_clk`` cycles. The worst case from the
+  beat to the bit is therefore 16 ``core_clk`` plus 12 ``cfg_clk`` cycles, and stalls
+  of the selector for lack of room add to it.
+- A write of 1 clears the bit. A clip in a beat taken after the write's ``cfg_ack``
+  rises sets it again, and one in a beat taken more than the worst case above before
+  the write's ``cfg_req`` rises is cleared by the write. For a clip in between, the
+  order is free. A write of 1 in the ``cfg_clk`` cycle in which the event sets the
+  bit leaves it 1 ("Requests on one resource", ``ERROR`` rows). A write of 0 leaves
+  it as it is.
+- A read of ``ERROR`` does not clear it; a read and the event in one cycle are in
+  free order.
+- ``cfg_rst_n`` clears it and ``IRQ_ENABLE[6]``; ``core_rst_n`` does not clear it.
+  Clips pending or in flight at either reset follow the ``ERROR`` rows of "Requests
+  on one resource". An access in the first cycle after either reset ends reads and
+  writes the bit as at any other time.
+- ``cfg_irq`` is 1 while any bit of ``ERROR & IRQ_ENABLE`` is 1, bit 6 included.
+
+A revision 0 part (up to release 1.2) lacks bit 6 of ``ERROR`` and ``IRQ_ENABLE``:
+it reads 0, a write to it has no effect, and no clip raises ``cfg_irq``. In both
+revisions, register bits that the table does not list read 0 and ignore writes.
+
 RU sizes
 --------
 
@@ -319,8 +366,9 @@ dropped; both are acknowledged.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7D4A0104
-     - ``[31:4]`` 0x7D4A010, ``[3:0]`` tone lanes
+     - revision 0: 0x7D4A0104; revision 1: 0x7D4A0114
+     - ``[31:8]`` 0x7D4A01, ``[7:4]`` revision (0 up to release 1.2, 1 from release
+       1.3), ``[3:0]`` tone lanes
    * - 0x001
      - ``CTRL``
      - RW
@@ -345,12 +393,15 @@ dropped; both are acknowledged.
      - RW1C
      - 0
      - ``[0]`` FIRST_EARLY, ``[1]`` FIRST_LATE, ``[2]`` TONE_COUNT, ``[3]``
-       MASK_CODE, ``[4]`` CFG_INVALID, ``[5]`` CORE_RESET: the core domain left reset
+       MASK_CODE, ``[4]`` CFG_INVALID, ``[5]`` CORE_RESET: the core domain left reset;
+       revision 1 only: ``[6]`` SATURATION, an LLR was clipped (see "Saturation").
+       In revision 0, bit 6 reads 0 and ignores writes.
    * - 0x005
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - ``[5:0]`` one enable per ``ERROR`` bit
+     - revision 0: ``[5:0]``, revision 1: ``[6:0]``, one enable per ``ERROR`` bit.
+       In revision 0, bit 6 reads 0 and ignores writes.
    * - 0x100 to 0x1FF
      - ``MASK[w]``
      - RW

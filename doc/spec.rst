@@ -546,6 +546,15 @@ Errors are events and never stop the flow of symbols:
      - tone dropped, with MASK_CODE
    * - RU_CFG write outside "Interface", RU sizes
      - write dropped in the core with CFG_INVALID, and the symbol keeps the old value
+   * - an LLR of a kept data tone clipped by ``sat15`` (revision 1 only)
+     - the LLR is limited as before, with SATURATION ("Interface", Saturation). Each
+       weighting unit ORs the clip test of its twelve first-stage results
+       (``scaled`` >= 31 or <= -32). On every edge of ``clk_input``, directly below
+       ``u_cg_input`` with no enable of its own, the selector loads ``sat_stage2`` with
+       that test ANDed with the slot's tone tag ``valid_stage1``, which is 0 in every
+       cycle without a newly selected tone. It ORs the eight units, qualified by
+       ``input_on``, and the sequencer sends the result as event bit 6. The input
+       region's tail cycles clear ``sat_stage2`` before its gate stops.
 
 The events leave as one-cycle pulses and reach ``ERROR`` through the event channel of
 the bridge.
@@ -701,7 +710,8 @@ Access channel
   crosses only while its request or acknowledge is stable, so it needs no synchronizer.
 
 Event channel
-  The core ORs error events into a pending register. When no transfer is in progress
+  The core ORs error events (six in revision 0, seven with SATURATION in revision 1)
+  into a pending register. When no transfer is in progress
   it copies them into a held register and raises a request. The ``cfg_clk`` side ORs
   them into ``ERROR`` and acknowledges, and the four phases end as above. Events raised
   meanwhile wait in the pending register, so none is lost outside a reset. When the
