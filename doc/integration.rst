@@ -372,36 +372,90 @@ so the chip's M9 grid must continue them.
      - x = 3.212 to 303.212 (13 straps)
      - x = 15.712 to 315.712 (13 straps)
 
-The static IR analysis feeds the grid at assumed bump sites on the M9 straps. Each rail
-has bumps 50 um apart in both directions. The columns are centred on the die, with
-``VDD`` an eighth of the pitch (6.25 um) west of the centre line and ``VSS`` an eighth
-east of it. Every other column is shifted by half a pitch. This gives 32 sites a rail,
-in 7 columns:
+The static IR analysis feeds the grid at 32 assumed bump sites for each rail, and its
+result holds only for bumps at exactly these sites. The bump columns lie on M9 straps of
+their rail, 50 um apart and centred on the die, with ``VDD`` an eighth of the pitch
+(6.25 um) west of the centre line and ``VSS`` an eighth east of it. The rows are 50 um
+apart and centred in height, with every other column staggered by half a pitch. Each
+bump is then moved to the nearest M8 strap of its rail, so that it stands on a crossing
+of its rail's M8 and M9 straps. An earlier layout with the ``VSS`` bumps 6.9 um from
+the M8 straps gave a drop of 3.31% on ``VSS``.
 
-.. list-table::
+.. list-table:: Bump sites of the IR analysis
    :header-rows: 1
 
    * - rail
-     - column x (um)
-     - rows y on the 1st, 3rd, 5th and 7th column (um)
-     - rows y on the 2nd, 4th and 6th column (um)
+     - columns x (um)
+     - rows y in each of these columns (um)
    * - ``VDD``
-     - 3.212, 53.212 and every 50 um to 303.212
-     - 14.21, 64.21, 114.21, 164.21, 214.21
-     - 39.21, 89.21, 139.21, 189.21
+     - 3.212, 103.212, 203.212, 303.212
+     - 12.930, 62.930, 112.930, 162.930, 212.930
+   * - ``VDD``
+     - 53.212, 153.212, 253.212
+     - 37.930, 87.930, 137.930, 187.930
    * - ``VSS``
-     - 15.712, 65.712 and every 50 um to 315.712
-     - 14.21, 64.21, 114.21, 164.21, 214.21
-     - 39.21, 89.21, 139.21, 189.21
+     - 15.712, 115.712, 215.712, 315.712
+     - 7.330, 57.330, 107.330, 157.330, 207.330
+   * - ``VSS``
+     - 65.712, 165.712, 265.712
+     - 32.330, 82.330, 132.330, 182.330
 
-If the chip's bumps stand elsewhere, the block's drop must be analysed again at the
-chip's sites.
+The table is the output of ``python3 scripts/bump_sites.py
+build/tdmap/recover_final/tdmap.def`` on the release 1.2 database (commit c68dd66). It
+equals, site for site, the ``[power]`` sources in ``signoff/tdmap.design.toml``, with
+which release run sr4 of commit a71225a passed the IR check at 0.86% on ``VDD`` and
+0.92% on ``VSS``. The ``final`` DEF of release 1.1 gives the same sites. If the chip's
+bumps stand elsewhere, the block's drop must be analysed again at the chip's sites.
 
-The SRAM Liberty views carry no power, so the sign-off adds 1.8 mW for each of the 16
-bank macros and 0.5 mW for the mask macro. The SRAM model is typical only, so the IR
-drop, like the timing of every path through an SRAM, is an estimate. The limit of 3%
-per rail holds for the block alone, from its bump sites. The chip's own drop up to
-those sites adds to it and must fit in what is left of the chip's budget.
+The SRAM Liberty views are typical-only models. On top of the power that they give,
+sign-off adds 1.8 mW for each of the 16 bank macros and 0.5 mW for the mask macro,
+29.3 mW in all. The IR drop, like the timing of every path through an SRAM, is
+therefore an estimate. The limit of 3% per rail holds for the block alone, from its
+bump sites. The chip's own drop up to those sites adds to it and must fit in what is
+left of the chip's budget.
+
+Two power figures are reported for the release 1.2 database, and they measure different
+things. Sign-off's ``power_mw`` is the average over the whole workload run of the
+testbench, 21,211 ns from power-on to the end of the idle tail. Most of that run is
+reset, configuration over the register port, the first symbol and idle time, so the
+figure lies far below the sustained load. The power report (``make power-report``)
+covers only the busy window of the same test, from the last output beat of the first
+symbol to that of the second-to-last, where symbols follow back to back.
+
+.. list-table:: Power of release 1.2 at TT
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - sign-off ``power_mw``, run sr4
+     - power report, run pr5
+   * - window
+     - whole workload run, 0 to 21,211 ns
+     - busy window, 14,433.5 to 17,313.6 ns (about 4,150 cycles)
+   * - activity
+     - sign-off's own zero-delay simulation of the final netlist
+     - the simulator's run of the same netlist, registers starting from random values
+   * - corner and parasitics
+     - TT, extracted
+     - TT, extracted, and SS for leakage
+   * - standard cells, leakage included
+     - 22.60 mW, of which 0.72 mW leakage
+     - 87.85 mW, of which 0.68 mW leakage (4.70 mW at SS)
+   * - SRAM macros
+     - 47.65 mW (18.35 mW from the views, 29.3 mW added)
+     - 68.79 mW, from the views alone
+   * - total
+     - 70.25 mW
+     - 156.64 mW
+
+Budget the block from the power report, since it is the block at full load: 87.85 mW
+of standard cells at TT, plus 4.0 mW for the rise of leakage at SS. In the idle window
+of the same simulation the standard cells draw 1.92 mW, which is the idle ratio of
+2.19% that sr4 passed. Both SRAM figures rest on the typical-only views and are
+estimates. The SRAM share should come from the real macros at the busy window's access
+rate, and until then the power report's 68.79 mW (156.64 mW in all) is the figure to
+budget. Sign-off's 70.25 mW is the figure that the goal of release 1.2 (at most
+70.4 mW) judges, and it serves to compare databases, not to budget.
 
 Resets
 ------
