@@ -13,7 +13,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line ci-flow check early picture ci signoff clean FORCE
+.PHONY: rev1-src rev1-synth eco-rev1 all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -182,6 +182,53 @@ RECOVER_HOLD_BUFFERS := 7000
 recover-targets:
 	python3 scripts/recover_targets.py build/checks/recover_final/power_report.txt \
 		--leakage-ss-mw $(RECOVER_LEAKAGE_SS_MW) --hold-buffers $(RECOVER_HOLD_BUFFERS)
+
+# release 1.3: the change's RTL, model and bench, as patches in eco/ applied
+# to a copy of the released sources, and its synthesis with the base's settings
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+REV1_SRC := $(FLOW_BUILD)/rev1/src
+REV1_RTL := $(addprefix $(REV1_SRC)/,$(RTL))
+REV1_SRC_INPUTS := $(ECO_PATCHES) $(RTL) tb/tdmap_tb.sv model/tdmap_model.py design.json scripts/eco_copy.py
+$(STAMPS)/rev1_src.sha: FORCE
+	$(call stage_hash,$(REV1_SRC_INPUTS),patched copy)
+
+$(REV1_SRC)/design.json: $(STAMPS)/rev1_src.sha
+	python3 scripts/eco_copy.py --out $(REV1_SRC) $(ECO_PATCHES)
+
+rev1-src: $(REV1_SRC)/design.json
+
+# the copy is rewritten whenever a patch changes, the bench's too, and the
+# synthesis follows the content of its RTL only
+$(STAMPS)/rev1_synth.sha: FORCE | $(REV1_SRC)/design.json
+	$(call stage_hash,$(REV1_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json,$(SYNTH_STAMP))
+
+$(FLOW_BUILD)/rev1/synth/tdmap.v: $(STAMPS)/rev1_synth.sha | $(REV1_SRC)/design.json
+	@mkdir -p $(@D)/stages
+	$(SYNTH) $(@D) $(FUNC_SDC) $(REV1_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ > $(@D)/counts.txt
+
+rev1-synth: $(FLOW_BUILD)/rev1/synth/tdmap.v
+
+# the functional ECO on the routed release 1.2 database: the registers whose
+# input logic differs between the two netlists and the gates behind them,
+# added in free sites (edit), routed and repaired, then shift hold and fill
+ECO_CHANGES := $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
+ECO_DIFF_INPUTS := $(FLOW_BUILD)/rev1/synth/tdmap.v $(FLOW_BUILD)/synth/tdmap.v scripts/eco_diff.py
+$(STAMPS)/eco_diff.sha: FORCE $(FLOW_BUILD)/rev1/synth/tdmap.v $(FLOW_BUILD)/synth/tdmap.v
+	$(call stage_hash,$(ECO_DIFF_INPUTS),netlist difference)
+
+$(ECO_CHANGES): $(STAMPS)/eco_diff.sha
+	@mkdir -p $(@D)
+	python3 scripts/eco_diff.py --base $(FLOW_BUILD)/synth/tdmap.v --changed $(FLOW_BUILD)/rev1/synth/tdmap.v \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $(@D)/changes.json > $(@D)/changes.log \
+		|| { tail -20 $(@D)/changes.log; exit 1; }
+
+$(eval $(call layout_stage,eco_rev1_edit,recover_final,$(ECO_CHANGES) $(FLOW_BUILD)/cts/scan_chains.txt))
+$(FLOW_BUILD)/eco_rev1_edit/tdmap.odb: $(ECO_CHANGES)
+$(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(ECO_CHANGES)))
+$(eval $(call layout_stage,eco_rev1_shift,eco_rev1_route,$(SHIFT_SDC)))
+$(eval $(call layout_stage,eco_rev1,eco_rev1_shift,))
+eco-rev1: $(FLOW_BUILD)/eco_rev1/tdmap.odb
 
 # gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
 TRUNK_STAGE ?= route

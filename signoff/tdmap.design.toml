@@ -1,5 +1,3 @@
-design = "design.json"
-
 # Every tool's time-out times ten. The timing audit of func at SS, one
 # single-threaded session over about 100,000 pins and 1,100 ports, did not
 # finish within the 60 minutes of the default in two runs of release 1.1 and

@@ -1,4 +1,5 @@
 include = ["signoff/tdmap.limits.toml", "signoff/tdmap.design.toml"]
+design = "design.json"
 
 [files]
 synth = "$build/synth/tdmap.v"

@@ -1,4 +1,5 @@
 include = ["signoff/tdmap.limits.toml", "signoff/tdmap.design.toml"]
+design = "design.json"
 
 # release 1.2: the power and area recovery of the routed, trimmed release 1.1
 # database (make recover)
