@@ -120,14 +120,14 @@ $(FLOW_BUILD)/%/tdmap.gds: $(STAMPS)/gds_%.sha $(FLOW_BUILD)/%/tdmap.odb
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/$*/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$*/gds.log; exit 1; }
 
-gds: $(FLOW_BUILD)/final/tdmap.gds $(FLOW_BUILD)/recover_final/tdmap.gds
+gds: $(FLOW_BUILD)/final/tdmap.gds $(FLOW_BUILD)/recover_final/tdmap.gds $(FLOW_BUILD)/eco_rev1/tdmap.gds
 
-# hand-off views of the recovered database (release 1.2), one session for
-# each corner
+# hand-off views of the ECO's database (release 1.3), one session for each
+# corner
 VIEW_CORNERS := slow fast typical
 VIEW_FILES := tdmap.lef tdmap.v tdmap_func.sdc tdmap_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),tdmap_$(corner).spef tdmap_$(corner).lib)
-VIEW_STAGE := recover_final
+VIEW_STAGE := eco_rev1
 VIEWS_INPUTS := $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
 $(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_STAMP))
@@ -179,8 +179,9 @@ recover: $(FLOW_BUILD)/recover_final/tdmap.odb
 # from the power report of the recovered database
 RECOVER_LEAKAGE_SS_MW := 5.0
 RECOVER_HOLD_BUFFERS := 7000
+TARGETS_STAGE ?= recover_final
 recover-targets:
-	python3 scripts/recover_targets.py build/checks/recover_final/power_report.txt \
+	python3 scripts/recover_targets.py build/checks/$(TARGETS_STAGE)/power_report.txt \
 		--leakage-ss-mw $(RECOVER_LEAKAGE_SS_MW) --hold-buffers $(RECOVER_HOLD_BUFFERS)
 
 # release 1.3: the change's RTL, model and bench, as patches in eco/ applied
@@ -232,7 +233,7 @@ eco-rev1: $(FLOW_BUILD)/eco_rev1/tdmap.odb
 
 # gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
 TRUNK_STAGE ?= route
-TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final,$(TRUNK_STAGE)),extract,placement)
+TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final eco_rev1,$(TRUNK_STAGE)),extract,placement)
 trunk: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 	TRUNK_STAGE=$(TRUNK_STAGE) TRUNK_PARASITICS=$(TRUNK_PARASITICS) \
 		$(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.log scripts/trunk_report.tcl > /dev/null \
@@ -261,7 +262,7 @@ early: $(FLOW_BUILD)/place/tdmap.odb
 	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
 
 # layout picture: macros, pins, cells by clock region and the clock trunk
-PICTURE_STAGE ?= recover_final
+PICTURE_STAGE ?= eco_rev1
 PICTURE_WIDTH ?= 480
 PICTURE_PNG ?= runs/tdmap_layout.png
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
@@ -273,11 +274,12 @@ picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off from this checkout: release 1.1's layout and its power
-# recovery, each with its trunk report and the project's own checks
+# the whole sign-off from this checkout: release 1.1's layout, its power
+# recovery (1.2) and the functional ECO (1.3), each with its trunk report and
+# the project's own checks, and the recovery's targets for 1.2 and 1.3
 # Every part runs, and the target fails when any of them fails.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-SIGNOFF_CONFIGS ?= tdmap tdmap_power
+SIGNOFF_CONFIGS ?= tdmap tdmap_power tdmap_rev1
 signoff: gds views
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -287,7 +289,7 @@ signoff: gds views
 		$(MAKE) trunk TRUNK_STAGE=$$stage || status=1; \
 		$(MAKE) project-checks CHECK_STAGE=$$stage || status=1; \
 		$(MAKE) power-report CHECK_STAGE=$$stage || status=1; \
-		if [ $$config = tdmap_power ]; then $(MAKE) recover-targets || status=1; fi; \
+		if [ $$config != tdmap ]; then $(MAKE) recover-targets TARGETS_STAGE=$$stage || status=1; fi; \
 	done; \
 	exit $$status
 

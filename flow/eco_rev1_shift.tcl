@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # flow's hold margin gets one BUFx2 hold buffer in front of its pin, beside
 # the end's cell, as in the recovery's shift stage. Only the new buffers are
 # legalized and their nets routed, and this repeats until no end is under the
-# margin. The buffers are named eco_rev1_hold and a number.
+# margin.
 set shift_hold_buffer BUFx2_ASAP7_75t_R
 set units [$block getDbUnitsPerMicron]
 set added 0
@@ -47,7 +47,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set iterm [[$block findInst $cell_name] findITerm $pin_name]
         set old_net [$iterm getNet]
         insert_buffer -buffer_cell $shift_hold_buffer -load_pins [list $pin] -location [list $x $y] \
-            -buffer_name eco_rev1_hold -net_name eco_rev1_hold_net
+            -buffer_name hold -net_name hold_net
         lappend new_nets $old_net [$iterm getNet]
         incr added
         puts "eco_rev1_shift: hold buffer before $name"
