@@ -213,6 +213,8 @@ rev1-synth: $(FLOW_BUILD)/rev1/synth/tdmap.v
 # the functional ECO on the routed release 1.2 database: the registers whose
 # input logic differs between the two netlists and the gates behind them,
 # added in free sites (edit), routed and repaired, then shift hold and fill
+# The layout tool's own settings for the ECO's repair stand in tools/.
+export LAYOUT_ECO_SETTINGS := tools/layout_eco.tcl
 ECO_CHANGES := $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
 ECO_DIFF_INPUTS := $(FLOW_BUILD)/rev1/synth/tdmap.v $(FLOW_BUILD)/synth/tdmap.v scripts/eco_diff.py
 $(STAMPS)/eco_diff.sha: FORCE $(FLOW_BUILD)/rev1/synth/tdmap.v $(FLOW_BUILD)/synth/tdmap.v
@@ -226,7 +228,7 @@ $(ECO_CHANGES): $(STAMPS)/eco_diff.sha
 
 $(eval $(call layout_stage,eco_rev1_edit,recover_final,$(ECO_CHANGES) $(FLOW_BUILD)/cts/scan_chains.txt))
 $(FLOW_BUILD)/eco_rev1_edit/tdmap.odb: $(ECO_CHANGES)
-$(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(ECO_CHANGES)))
+$(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(ECO_CHANGES) $(LAYOUT_ECO_SETTINGS)))
 $(eval $(call layout_stage,eco_rev1_shift,eco_rev1_route,$(SHIFT_SDC)))
 $(eval $(call layout_stage,eco_rev1,eco_rev1_shift,))
 eco-rev1: $(FLOW_BUILD)/eco_rev1/tdmap.odb

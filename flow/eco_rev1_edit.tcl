@@ -84,16 +84,35 @@ proc reference_net {ref} {
             if {$net eq "NULL"} {
                 error "eco_rev1: pin $name/$pin drives no net"
             }
-            return $net
+            return [isolation_net $net]
         }
         port {
-            return [port_net $name]
+            return [isolation_net [port_net $name]]
         }
         const {
             return [tie_net $name]
         }
     }
     error "eco_rev1: reference $ref"
+}
+
+proc isolation_net {net} {
+    global block db isolated isolation_nets
+    set name [$net getName]
+    if {![dict exists $isolated $name]} {
+        return $net
+    }
+    if {![info exists isolation_nets($name)]} {
+        set index [array size isolation_nets]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_rev1_iso$index]
+        set output [odb::dbNet_create $block eco_rev1_iso${index}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        touch $net
+        set isolation_nets($name) $output
+        lappend ::isolation_buffers [list $buffer [[dict get $isolated $name] getInst]]
+    }
+    return $isolation_nets($name)
 }
 
 proc connect_pin {iterm net} {
@@ -110,6 +129,52 @@ proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
+
+# setup slack at the standing drivers that the new logic reads
+# A new load, with its wire, on a driver of a late path slows that path:
+# 60 to 75 ps on the event registers' outputs and on input_on in the first
+# trial (runs/eco-rev1.rst). Such a driver feeds the new logic through one
+# buffer of its own beside it, so that its net gains one small pin.
+read_constraints
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set isolation_slack 150
+set isolated [dict create]
+set isolation_buffers {}
+set read_pins {}
+foreach register $eco_registers {
+    foreach {pin ref} [lindex $register 2] {
+        lappend read_pins $ref
+    }
+}
+foreach gate $eco_gates {
+    foreach {pin ref} [lindex $gate 2] {
+        lappend read_pins $ref
+    }
+}
+foreach ref [lsort -unique $read_pins] {
+    lassign $ref kind name pin
+    if {$kind eq "pin"} {
+        set net [[cell_pin $name $pin] getNet]
+    } elseif {$kind eq "port"} {
+        set net [port_net $name]
+    } else {
+        continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq {}} continue
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    set slack [get_property $sta_pin slack_max]
+    if {$slack < $isolation_slack} {
+        dict set isolated [$net getName] $driver
+    }
+}
+puts "eco_rev1: [dict size $isolated] standing drivers under $isolation_slack ps of setup slack feed the new logic through a buffer"
 
 # new registers
 # Each is the scan twin of the synthesized flop, named as in the changed
@@ -169,6 +234,11 @@ foreach entry $new_registers {
     if {[llength $neighbours]} {
         set fixed([$inst getName]) [location [$block findInst [lindex $neighbours 0]]]
     }
+}
+foreach entry $isolation_buffers {
+    lassign $entry buffer driver
+    lappend new_cells $buffer
+    set fixed([$buffer getName]) [location $driver]
 }
 foreach inst $new_cells {
     set place([$inst getName]) {}

@@ -59,6 +59,12 @@ foreach net $touched {
         unset_dont_touch [get_nets [$net getName]]
     }
 }
+if {[info exists ::env(LAYOUT_ECO_SETTINGS)]} {
+    source $::env(LAYOUT_ECO_SETTINGS)
+}
+foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+}
 for {set round 2} {$round <= 3} {incr round} {
     set setup_slow [sta::worst_slack -corner slow -max]
     set hold_slow [sta::worst_slack -corner slow -min]
@@ -68,17 +74,14 @@ for {set round 2} {$round <= 3} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    foreach inst $standing {
-        $inst setPlacementStatus LOCKED
-    }
     detailed_placement
-    foreach inst $standing {
-        $inst setPlacementStatus PLACED
-    }
     global_route -end_incremental
     detailed_route -output_drc $build/eco_rev1_route/drc_$round.rpt -droute_end_iter 64
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     report_stage eco_rev1_route_$round
+}
+foreach inst $standing {
+    $inst setPlacementStatus PLACED
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
