@@ -382,11 +382,12 @@ global_connect
 
 # legal places for the new cells only
 foreach inst $standing {
+    set status($inst) [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst $standing {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus $status($inst)
 }
 check_placement -verbose
 foreach inst $new_cells {

@@ -63,6 +63,7 @@ if {[info exists ::env(LAYOUT_ECO_SETTINGS)]} {
     source $::env(LAYOUT_ECO_SETTINGS)
 }
 foreach inst $standing {
+    set status($inst) [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
 for {set round 2} {$round <= 3} {incr round} {
@@ -81,7 +82,7 @@ for {set round 2} {$round <= 3} {incr round} {
     report_stage eco_rev1_route_$round
 }
 foreach inst $standing {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus $status($inst)
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
