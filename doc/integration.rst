@@ -4,16 +4,49 @@ Integration notes
 ``tdmap`` is handed to chip integration as one flat hardened block on ASAP7. It routes
 its signals on M1 to M7 and carries the chip's M8 and M9 power grid over its whole
 area. Pins, registers and the behaviour at the ports are specified in "Interface". The
-deliverables are those of release 1.2, the power and area recovery of release 1.1
-(``runs/power-recovery.rst``), whose clock network, placement of every standing cell,
-pins and outline are those of 1.1. The README gives its sign-off state.
+deliverables are those of release 1.3, a functional ECO on the routed database of
+release 1.2 (``runs/eco-rev1.rst``), which was itself the power and area recovery of
+release 1.1 (``runs/power-recovery.rst``). The clock network, the placement of every
+standing cell, the pins and the outline are those of 1.1 and 1.2. The README gives the
+sign-off state of each release.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is revision 1 of the block. The ports, clocks, modes, constraints, pins
+and outline do not change. At the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - register
+     - release 1.2 (revision 0)
+     - release 1.3 (revision 1)
+   * - ``ID``
+     - 0x7D4A0104
+     - 0x7D4A0114, ``ID[7:4]`` = 1
+   * - ``ERROR``
+     - bits 0 to 5, bit 6 reads 0
+     - bit 6 SATURATION: an LLR of a kept data tone was clipped
+   * - ``IRQ_ENABLE``
+     - bits 0 to 5, bit 6 reads 0
+     - bit 6 enables ``cfg_irq`` for SATURATION
+
+Driver software tells the revisions apart by ``ID[7:4]``. The saturation event takes
+the register bridge's event channel like the other error events, so it reaches
+``ERROR`` in at most 16 ``core_clk`` and 12 ``cfg_clk`` cycles after the beat that
+holds the clip ("Interface", Saturation). The 14 new registers are in the scan chains
+of their clock regions, which grow by 8 (chain 15, input region), 3 (chain 12) and
+3 (chain 0).
 
 Deliverables
 ------------
 
 ``make gds views`` builds the deliverables from the checkout into the flow's build
 folder (``FLOW_BUILD``, by default ``build/tdmap``). Release 1.1's database stays in
-``final``, and the recovered one of release 1.2 is in ``recover_final``.
+``final``, release 1.2's in ``recover_final``, and release 1.3's in ``eco_rev1``, from
+which the views are written.
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +56,13 @@ folder (``FLOW_BUILD``, by default ``build/tdmap``). Release 1.1's database stay
      - folder
      - contents
    * - ``tdmap.odb``
-     - ``recover_final``
+     - ``eco_rev1``
      - routed and filled database
    * - ``tdmap.def``
-     - ``recover_final``
+     - ``eco_rev1``
      - DEF of the same database
    * - ``tdmap.gds``
-     - ``recover_final``
+     - ``eco_rev1``
      - layout with the standard cells merged. The SRAM cells are empty because the kit
        has no layout for them.
    * - ``tdmap.lef``

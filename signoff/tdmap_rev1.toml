@@ -14,8 +14,8 @@ gds = "$build/eco_rev1/tdmap.gds"
 [frozen]
 start = "$build/recover_final/tdmap.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_select.sat_stage2*", "u_seq.events?6?*", "u_bridge.event_pending?6?*", "u_bridge.event_hold?6?*", "u_bridge.cfg_events?6?*", "u_regs.error?6?*", "u_regs.irq_enable?6?*"]
-reason = "the fourteen registers of the change are sinks that the clock tree did not have: each joins a leaf net of its own region's tree beside a register on the same clock; the patterns are their names in the changed netlist, which no register of the start database has"
+except = ["u_select.sat_stage2*", "u_seq.events*6*", "u_bridge.event_pending*6*", "u_bridge.event_hold*6*", "u_bridge.cfg_events*6*", "u_regs.error*6*", "u_regs.irq_enable*6*"]
+reason = "the fourteen registers of the change are sinks that the clock tree did not have: each joins a leaf net of its own region's tree beside a register on the same clock; the patterns match their names, since the start database has sat_stage2 under no name and the other six names only with the bit indices 0 to 5"
 
 # goals of the change, derived in runs/eco-rev1.rst: at most twice the cells
 # of the netlist difference, no standing cell moved, the nets that the change
@@ -27,6 +27,10 @@ max = 2094
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2100
 
 [[goal]]
 figure = "power_mw"

@@ -1,0 +1,157 @@
+Functional ECO of release 1.3 (e1 to e3)
+========================================
+
+Release 1.3 adds ``ERROR[6]`` SATURATION with its enable and the revision field
+``ID[7:4]`` (doc/revision1.rst, "Saturation" in doc/interface.rst) as an ECO on the
+routed release 1.2 database, ``recover_final``. The RTL, model and bench changes are
+patches in ``eco/``, which make applies to a copy in ``build/tdmap/rev1/src``. The copy
+is synthesized with the base's script and settings, and ``make eco-rev1`` runs the
+layout change in four stages: ``eco_rev1_edit``, ``eco_rev1_route``,
+``eco_rev1_shift`` and ``eco_rev1``.
+
+Netlist difference
+------------------
+
+``scripts/eco_diff.py`` compares the base netlist with the patched copy's, sink by
+sink (register inputs, macro inputs, output ports). Synthesis does not keep the shape
+of unchanged logic: 20,163 sinks had a different structure in the two netlists, so
+structure alone cannot find the change. A sink is unchanged when its two cones have
+the same gates on the same registers and ports (24,711 sinks), when they agree on
+every input pattern (7,481 sinks with at most 16 inputs), or when the solver proves
+the two cones equal (12,682 sinks). None stayed undecided. A first version that
+compared random patterns over the whole netlist missed ``cfg_rdata[4]`` and
+``[6]``, whose change needs one address out of 1,024, and some of the
+``event_hold`` bits.
+
+The result, in ``build/tdmap/eco_rev1_edit/changes.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+   * - new registers: ``u_select.sat_stage2[0..7]``, ``u_seq.events[6]``,
+       ``u_bridge.event_pending[6]``, ``event_hold[6]``, ``cfg_events[6]``,
+       ``u_regs.error[6]``, ``irq_enable[6]``
+     - 14
+   * - registers whose input logic changed: ``u_bridge.event_hold[0..5]``,
+       ``event_req_q``, ``u_regs.cfg_rdata[4]``, ``cfg_rdata[6]``, ``irq_q``
+     - 10
+   * - gates of the changed netlist behind these 24 sinks
+     - 1,033
+   * - estimate of cells added (gates and registers)
+     - 1,047
+
+``event_pending[0..5]`` do not change: with only bit 6 pending, the base keeps
+``pending | events`` and the change launches with ``events``, which is the same
+value. 18 gates of the base served only the changed registers. They stay in place
+without load, since the frozen placement keeps every standing cell.
+
+Layout change
+-------------
+
+``eco_rev1_edit`` creates the 14 registers as scan flops (SDFHx1) and the 1,033 gates
+with the synthesized masters, and connects their inputs by name to the standing
+registers' outputs, the port buffers' outputs and the new nets. The ten changed
+registers' D pins move to the new logic. Each new register joins the leaf net of the
+nearest register on its clock and enters that register's chain just ahead of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - leaf nets
+     - chain
+   * - ``u_select.sat_stage2[0..7]``
+     - input region (``clknet_leaf_31``, ``40``, ``44``, ``46``, ``47`` of the
+       ``u_cg_input`` tree)
+     - 15 (input region)
+   * - ``u_seq.events[6]``, ``u_bridge.event_pending[6]``, ``event_hold[6]``
+     - ungated ``core_clk`` (``clknet_leaf_4`` and ``6_ungated_root_net``)
+     - 12
+   * - ``u_bridge.cfg_events[6]``, ``u_regs.error[6]``, ``irq_enable[6]``
+     - ``cfg_clk`` (``clknet_leaf_2`` and ``3_u_cfg_rst_clk``)
+     - 0
+
+Every new cell starts at the mean place of the cells that it connects to, a register
+of an existing name beside its neighbour (``error[5]`` for ``error[6]``), and only
+the new cells are legalized, with every standing cell locked: 22 moved more than 12
+rows for a free site, by 18.4 um at most. The sat_stage2 registers stand in the
+input region between x = 68 and 128 um, y = 97 and 138 um, the event registers beside
+the bridge, and the register-side ones beside ``u_regs`` at the south edge.
+
+In the first trial (e1) the new loads slowed the paths through the standing drivers
+that they joined: ``u_bridge.event_pending[0]`` to ``event_pending[4]`` at -74.9 ps
+(the SDFHx1's QN at 224 ps of slew), and ``u_clocks.input_on`` to ``u_seq.mul_acc``
+at -36.9 ps. Repair, limited to the new cells, stopped at -74.9 ps (RSZ-0062), and the
+tool's repair priced area too high for the last steps (RSZ-9933). Two changes
+followed (e2): a standing driver with under 150 ps of setup slack feeds the new logic
+through a BUFx2 of its own beside it (99 drivers), and the repair of the ECO takes
+the layout tool's setting in ``tools/layout_eco.tcl``. e2 also gave the macros back
+their fixed status, which the locked legalization had reset (e3 is the same layout
+with that fixed).
+
+Repair and routing
+------------------
+
+``eco_rev1_route`` destroys the wires of the 1,913 nets that the edit touched, routes
+them globally and in detail, extracts, and repairs. Every standing cell and every
+untouched net is ``dont_touch``, so repair changes only the new cells and the nets
+that they joined. The hold margin is the flow's 10 ps, above the 3.2 ps by which the
+flow's extraction reads fast-corner hold better than sign-off's
+(``runs/hold-spread.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (e3, flow timing)
+     - setup SS
+     - hold SS
+     - hold FF
+   * - release 1.2 (``recover_final``)
+     - +12.0
+     - +32.9
+     - +11.5
+   * - after the first route
+     - -56.4
+     - +26.1
+     - +3.0
+   * - after repair (12 threshold swaps, 1 hold buffer) and the second route
+     - +8.5
+     - +32.9
+     - +11.6
+
+``eco_rev1_shift`` found every shift end above the 10 ps margin (+22.7 ps SS,
++10.7 ps FF) and added no buffer. ``eco_rev1`` fills and writes the database. The
+router reported no violation, and no net is left unrouted.
+
+Cells added, by kind
+--------------------
+
+From the DEFs of ``recover_final`` and ``eco_rev1``: 1,147 cells added, none removed,
+moved or resized among the standing ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - copied logic (INVx1 219, AND4x1 111, AND2x2 106, AO21x1 98, OAI21x1 83,
+       OR2x2 82, OR3x1 79, NOR2x1 78, NAND2x1 77, AND5x1 34, other 66)
+     - 1,033
+   * - isolation buffers (BUFx2)
+     - 99
+   * - registers (SDFHx1)
+     - 14
+   * - hold buffer
+     - 1
+
+By threshold: 1,117 RVT, 27 LVT, 3 SLVT.
+
+Metal alone
+-----------
+
+None of the change could have been made in metal on this layout, which has no spare
+cells. With spare gates, the revision field would have needed one OR gate in the read
+data of bit 4. The saturation event needs registers and about a thousand gates in any
+case.
