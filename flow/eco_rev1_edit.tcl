@@ -19,9 +19,24 @@ proc touch {net} {
     }
 }
 
-proc cell_pin {name pin} {
+# The database keeps the brackets of a synthesized name escaped, as the
+# netlist reader does; a new register named without them is written to the
+# DEF as a bus bit, and sign-off's parasitics then miss its pins.
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_cell {name} {
     global block
-    set inst [$block findInst $name]
+    set inst [$block findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
+proc cell_pin {name pin} {
+    set inst [find_cell $name]
     if {$inst eq "NULL"} {
         error "eco_rev1: no cell $name in the layout"
     }
@@ -185,7 +200,7 @@ foreach register $eco_registers {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
         error "eco_rev1: new register $name is a $master, which has no scan twin here"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] [database_name $name]]
     set net [odb::dbNet_create $block [lindex [dict get $pins QN] 1]]
     set new_nets([lindex [dict get $pins QN] 1]) $net
     [$inst findITerm QN] connect $net
@@ -232,7 +247,7 @@ foreach inst [lmap name {eco_rev1_tie0 eco_rev1_tie1} {$block findInst $name}] {
 foreach entry $new_registers {
     lassign $entry inst pins neighbours
     if {[llength $neighbours]} {
-        set fixed([$inst getName]) [location [$block findInst [lindex $neighbours 0]]]
+        set fixed([$inst getName]) [location [find_cell [lindex $neighbours 0]]]
     }
 }
 foreach entry $isolation_buffers {
@@ -334,7 +349,7 @@ foreach entry $new_registers {
     set best {}
     set best_distance 1e9
     foreach name [concat $neighbours $same_clock] {
-        set other [$block findInst $name]
+        set other [find_cell $name]
         if {$other eq "NULL" || ![string match SDFH* [[$other getMaster] getName]]} continue
         set d [distance $here [location $other]]
         if {$d < $best_distance} {

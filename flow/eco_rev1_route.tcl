@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # the new cells, and the standing ones that keep their places
-set new_names [lmap register $eco_registers {lindex $register 0}]
+set new_names [lmap register $eco_registers {string map {[ \\[ ] \\]} [lindex $register 0]}]
 set new_cells {}
 set standing {}
 foreach inst [$block getInsts] {
