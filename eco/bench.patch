@@ -1,5 +1,5 @@
---- a/tb/tdmap_tb.sv	2026-12-25 11:24:36.883788961 +0000
-+++ b/tb/tdmap_tb.sv	2026-12-25 11:24:36.896246818 +0000
+--- a/tb/tdmap_tb.sv	2026-12-25 12:26:12.003005175 +0000
++++ b/tb/tdmap_tb.sv	2026-12-25 12:48:35.175299890 +0000
 @@ -21,7 +21,7 @@
    localparam logic [9:0] ADDR_ERROR = 10'h004;
    localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h005;
@@ -37,7 +37,7 @@
  
    task automatic load_cases();
      int pointer;
-@@ -285,10 +299,342 @@
+@@ -285,10 +299,359 @@
        fail("case file larger than the bench's tables");
        finish_bench();
      end
@@ -60,16 +60,18 @@
 +      plan_regs_symbols();
 +    if (test_name == "resets")
 +      plan_resets_symbols();
++    if (test_name == "framing")
++      plan_framing_symbols();
 +    for (int s = 0; s < symbol_count; s++) begin
 +      model_record(s, s >= own_first);
 +      beats_needed[s] = last_tone_beats(s);
 +    end
 +
-+    // the model against the case file, on an unshaped copy of symbol 0
++    // the model against the case file, on an unshaped copy of one of its symbols
 +    if (model_copy >= 0)
-+      for (int w = 5; w < record_words(sym_ru_cfg(0)); w++)
-+        if (cases[symbol_base[model_copy] + w] !== cases[symbol_base[0] + w]) begin
-+          fail($sformatf("bench: its model of symbol 0 differs from the case file in word %0d", w));
++      for (int w = 5; w < record_words(sym_ru_cfg(model_source)); w++)
++        if (cases[symbol_base[model_copy] + w] !== cases[symbol_base[model_source] + w]) begin
++          fail($sformatf("bench: its model of symbol %0d differs from the case file in word %0d", model_source, w));
 +          break;
 +        end
    endtask
@@ -314,6 +316,7 @@
 +  // a symbol of the bench's own, of 1,024 beats with no stray ones
 +  int own_first = 0;
 +  int model_copy = -1;
++  int model_source = 0;
 +
 +  function automatic int new_record(input logic [31:0] ru_cfg, input int mask, input logic [31:0] seed,
 +                                    input int shape);
@@ -352,6 +355,7 @@
 +  int negative_symbol;
 +  int sweep_symbol;
 +  int gap_symbol;
++  int once_symbol;
 +
 +  function automatic void plan_regs_symbols();
 +    model_copy = new_record(sym_ru_cfg(0), sym_mask(0), sym_seed(0), SHAPE_NONE);
@@ -361,6 +365,7 @@
 +    sweep_symbol = new_record(32'hF5, 0, 32'h5A7E_0004, SHAPE_SWEEP);
 +    plan_sweep(sweep_symbol);
 +    gap_symbol = new_record(sym_ru_cfg(0), 0, sym_seed(0), SHAPE_GAP);
++    once_symbol = one_clip(32'hF5, 32'h5A7E_0006, 6, 300, 7, 1'b0);
 +  endfunction
 +
 +  // symbols of the resets run, all 4x996 on its mask 0
@@ -377,10 +382,22 @@
 +    after_symbol = one_clip(32'hF5, 32'h5A7E_0005, 7, 500, 5, 1'b1);
 +  endfunction
 +
++  // symbols of the framing run: mask 1 gives segment 0 ten data tones too few and segment 1
++  // 512, so the block appends fill tones while every dropped bin clips
++  int fill_few_symbol;
++  int fill_many_symbol;
++
++  function automatic void plan_framing_symbols();
++    model_source = 5;
++    model_copy = new_record(sym_ru_cfg(5), sym_mask(5), sym_seed(5), SHAPE_NONE);
++    fill_few_symbol = new_record(32'h15, 1, 32'h5A7E_0007, SHAPE_EDGES);
++    fill_many_symbol = new_record(32'h25, 1, 32'h5A7E_0008, SHAPE_EDGES);
++  endfunction
++
    function automatic int data_tones(input logic [2:0] ru_size);
      case (ru_size)
        3'd0: return 24;
-@@ -382,6 +728,12 @@
+@@ -382,6 +745,12 @@
    logic [31:0] expected_error = '0;
    logic [31:0] error_unknown = '0;
  
@@ -393,7 +410,7 @@
    // access in flight
    bit cfg_busy = 1'b0;
    logic [9:0] busy_addr;
-@@ -397,6 +749,7 @@
+@@ -397,6 +766,7 @@
    bit core_unknown = 1'b1;
    bit cfg_unknown = 1'b1;
    bit det_quiet = 1'b0;
@@ -401,7 +418,7 @@
  
    // detector driver
    int det_queue [$];
-@@ -455,6 +808,10 @@
+@@ -455,6 +825,10 @@
    bit idle_reported = 1'b0;
  
    task automatic core_reset_state();
@@ -412,7 +429,7 @@
      det_queue.delete();
      det_symbol = -1;
      det_raw_left = 0;
-@@ -516,6 +873,8 @@
+@@ -516,6 +890,8 @@
        done_cycle[symbol] = core_cycle;
        done_time[symbol] = $realtime;
        expected_error |= sym_errors(symbol);
@@ -421,7 +438,7 @@
        symbols_out++;
        symbols_since_reset++;
        expect_symbol = -1;
-@@ -540,6 +899,7 @@
+@@ -540,6 +916,7 @@
                       symbol, sym_ru_cfg(symbol)));
      previous_cfg = sym_ru_cfg(symbol);
      started[symbol] = 1'b1;
@@ -429,7 +446,7 @@
      start_time[symbol] = $realtime;
      symbols_started++;
      expect_queue.push_back(symbol);
-@@ -580,6 +940,7 @@
+@@ -580,6 +957,7 @@
        det_current_first = 1'b0;
      end else begin
        {det_state, det_current} = make_beat(det_state);
@@ -437,7 +454,7 @@
        det_current_first = det_beat == 0;
      end
    endtask
-@@ -599,6 +960,7 @@
+@@ -599,6 +977,7 @@
            det_current_first = 1'b0;
          end else begin
            {det_state, det_current} = make_beat(det_state);
@@ -445,7 +462,7 @@
            det_current_first = 1'b1;
          end
        end
-@@ -609,7 +971,7 @@
+@@ -609,7 +988,7 @@
        det_current_first = 1'b0;
      end
      offer = (det_symbol >= 0 || det_raw_active) && det_hold_count == 0
@@ -454,7 +471,27 @@
      if (det_hold_count > 0)
        det_hold_count--;
      if (core_inputs_random) begin
-@@ -946,16 +1308,54 @@
+@@ -671,14 +1050,16 @@
+         && det_stray_left == 0 && det_beat > 0 && !room_may_fall(det_symbol))
+       fail($sformatf("det_ready 0 at beat %0d of symbol %0d with both ports at full rate", det_beat, det_symbol));
+ 
+-    // the input gate closes between symbols, and det_ready falls with it
++    // The input gate closes between symbols, and det_ready falls with it. Only cycles with
++    // det_ready 1 count, because fill tones can keep the block busy with det_ready 0 for
++    // hundreds of cycles after beat 1023.
+     if (det_valid === 1'b1 || det_symbol >= 0 || !cfg_rst_n || cfg_unknown || (cfg_busy && busy_addr[9:8] == 2'b01))
+       det_idle_cycles = 0;
+-    else
++    else if (det_ready === 1'b1)
+       det_idle_cycles++;
+     if (det_idle_cycles > IDLE_READY_LIMIT && det_ready === 1'b1 && !idle_reported) begin
+       idle_reported = 1'b1;
+-      fail($sformatf("det_ready 1 after det_valid has been 0 for %0d cycles", IDLE_READY_LIMIT));
++      fail($sformatf("det_ready 1 in %0d cycles with det_valid 0", IDLE_READY_LIMIT));
+     end
+   endtask
+ 
+@@ -946,16 +1327,54 @@
        wait_done(last);
    endtask
  
@@ -512,7 +549,7 @@
    endtask
  
    // resets are asserted between edges and released right after the last rising edge they must
-@@ -987,6 +1387,7 @@
+@@ -987,6 +1406,7 @@
      cfg_rst_n = 1'b0;
      expected_error = '0;
      error_unknown = '0;
@@ -520,7 +557,26 @@
      cfg_inputs_random = random_inputs;
      repeat (edges - 1) @(posedge cfg_clk);
      cfg_inputs_random = 1'b0;
-@@ -1277,7 +1678,7 @@
+@@ -1179,6 +1599,18 @@
+     run_series(8, 8);
+     check_error("clean symbol");
+     check_irq(1'b0);
++
++    // fill tones behind dropped bins that all clip
++    if (sat_clip[fill_few_symbol] || sat_clip[fill_many_symbol])
++      fail("bench: a fill symbol clips in a kept tone");
++    clear_error();
++    run_series(fill_few_symbol, fill_few_symbol);
++    check_error("after ten fill tones");
++    sat_expect(1'b0, "after ten fill tones behind clipping dropped bins");
++    run_series(fill_many_symbol, fill_many_symbol);
++    check_error("after 512 fill tones");
++    sat_expect(1'b0, "after 512 fill tones behind clipping dropped bins");
++    check_irq(1'b0);
+   endtask
+ 
+   task automatic check_irq(input bit expected);
+@@ -1277,7 +1709,7 @@
      check_irq(1'b1);
      wait_beat(3, 200);
      cfg_reset_edges(8, 1'b1);
@@ -529,7 +585,7 @@
      reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
      reg_expect(ADDR_CTRL, 32'h1, 32'h1, "(CTRL after cfg reset)");
      check_mask(0, 16);
-@@ -1367,6 +1768,78 @@
+@@ -1367,6 +1799,78 @@
      check_mask(40, 1);
      clear_error();
      check_error("end of the reset test");
@@ -608,7 +664,7 @@
    endtask
  
    // both resets from random inputs, the core released lead cfg_clk cycles ahead of the register port
-@@ -1376,6 +1849,7 @@
+@@ -1376,6 +1880,7 @@
      cfg_rst_n = 1'b0;
      core_reset_state();
      expected_error = '0;
@@ -616,7 +672,7 @@
      core_inputs_random = 1'b1;
      cfg_inputs_random = 1'b1;
      repeat (7 - lead) @(posedge cfg_clk);
-@@ -1424,8 +1898,8 @@
+@@ -1424,8 +1929,8 @@
      reg_expect(ADDR_IRQ_ENABLE, 32'h2A, '1, "(IRQ_ENABLE, back to back)", 1'b1);
      reg_expect(ADDR_MASK + 5, mask_shadow[5], '1, "(mask word 5, back to back)", 1'b1);
      reg_expect(ADDR_CTRL, 32'h1, '1, "(CTRL, back to back)", 1'b1);
@@ -627,7 +683,7 @@
      reg_expect(ADDR_STATUS, 32'h3, 32'h3, "(STATUS, back to back)", 1'b1);
      reg_write(ADDR_IRQ_ENABLE, 32'h0, 1'b1);
  
-@@ -1562,7 +2036,7 @@
+@@ -1562,7 +2067,7 @@
        reg_expect(ADDR_CTRL, 32'h0, '1, "(CTRL after core reset)");
        reg_expect(ADDR_RU_CFG, RU_CFG_RESET, '1, "(RU_CFG after core reset)");
        reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
@@ -636,7 +692,7 @@
        check_error("after the core reset, cfg reset first");
        clear_error();
        check_error("cleared after both resets");
-@@ -1615,10 +2089,12 @@
+@@ -1615,10 +2120,12 @@
        write_ru_cfg(valid[i]);
        reg_expect(ADDR_RU_CFG, valid[i], 32'hF7, "(RU_CFG)");
      end
@@ -652,7 +708,7 @@
      reg_write(ADDR_IRQ_ENABLE, 32'h0);
      reg_write(ADDR_ID, 32'h0);
      reg_expect(ADDR_ID, ID_VALUE, '1, "(ID after a write)");
-@@ -1636,7 +2112,7 @@
+@@ -1636,7 +2143,7 @@
        fail("beats without det_first were not taken");
      expected_error |= FIRST_LATE;
      check_error("three sources");
@@ -661,7 +717,7 @@
        reg_write(ADDR_IRQ_ENABLE, 32'h1 << b);
        check_irq(expected_error[b]);
      end
-@@ -1676,6 +2152,109 @@
+@@ -1676,6 +2183,131 @@
      cfg_wait(10);
      reg_expect(ADDR_STATUS, 32'h0001_0003, 32'hFFFF_0003, "(STATUS after a symbol)");
      check_error("after the symbol");
@@ -676,12 +732,16 @@
 +    int negative;
 +    int sweep;
 +    int gap;
++    int once;
++    int waited;
 +    edges = edges_symbol;
 +    positive = positive_symbol;
 +    negative = negative_symbol;
 +    sweep = sweep_symbol;
 +    gap = gap_symbol;
-+    if (sat_clip[edges] || !sat_clip[positive] || !sat_clip[negative] || !sat_clip[sweep] || !sat_clip[gap])
++    once = once_symbol;
++    if (sat_clip[edges] || !sat_clip[positive] || !sat_clip[negative] || !sat_clip[sweep] || !sat_clip[gap]
++        || !sat_clip[once])
 +      fail("bench: a shaped symbol does not clip as planned");
 +
 +    // bit 6 of both registers with no event
@@ -728,6 +788,24 @@
 +    clear_error();
 +    check_irq(1'b0);
 +
++    // One clip, and a write of 1 in the first cycle after cfg_irq shows it. The write comes
++    // within the worst case latency of the clip, but the bit was set before the request, and
++    // one clip sets it once, so it stays 0.
++    run_series(once, once, 1'b0);
++    waited = 0;
++    do begin
++      @(negedge cfg_clk);
++      waited++;
++    end while (cfg_irq !== 1'b1 && waited < CFG_TIMEOUT);
++    if (cfg_irq !== 1'b1)
++      fail("no cfg_irq for a single clip");
++    reg_write(ADDR_ERROR, SATURATION, 1'b1);
++    sat_required[once] = 1'b0;
++    wait_done(once);
++    sat_expect(1'b0, "after a write of 1 in the cycle after cfg_irq rose for a single clip");
++    check_irq(1'b0);
++    check_error("after the single clip");
++
 +    // every LLR of every lane clipped alone, the detector held while the bit is read and cleared
 +    run_series(sweep, sweep, 1'b0);
 +    sat_required[sweep] = 1'b0;
@@ -771,7 +849,7 @@
    endtask
  
    // test sequence
-@@ -1684,7 +2263,13 @@
+@@ -1684,7 +2316,13 @@
        started[s] = 1'b0;
        output_done[s] = 1'b0;
        beats_taken[s] = 0;
