@@ -156,44 +156,44 @@ field) was reviewed against the specification alone, before its RTL was written
      - high
      - "Saturation" gives the request within 8 ``core_clk`` cycles of the beat, the bit
        at the third or fourth ``cfg_clk`` edge of the request, without "about".
-     - planned: revision 1 bench
+     - revision 1 bench, test=regs: the bit read after a single clip has left the block, and the sweep of the 96 positions; the bound itself is not timed to the cycle
    * - V2
      - The bound started at an internal point, and ``cfg_irq`` lags the bit by one
        ``cfg_clk`` cycle without the text saying so.
      - medium
      - The bound starts at the edge that takes the beat and names ``cfg_irq``'s cycle.
-     - planned: revision 1 bench
+     - revision 1 bench, test=regs: ``cfg_irq`` with ``IRQ_ENABLE[6]`` set, cleared and set again
    * - V3
      - With the channel busy, the latency and the window of a write of 1 were open.
      - medium
      - Worst case 16 ``core_clk`` plus 12 ``cfg_clk`` cycles, and the write's window
        given in pin terms, order free in between.
-     - planned: revision 1 bench
+     - revision 1 bench, test=regs: a write of 1 at beat 100 of clips, set again by beat 400, and a write in the cycle after ``cfg_irq`` rises for a single clip
    * - V4
      - A ``sat_stage2`` on an inferred gate, or a tag that holds through bubbles, would
        set the bit in a detector gap or when the input gate reopens.
      - medium
      - ``sat_stage2`` loads on every ``clk_input`` edge below ``u_cg_input``, with
        ``valid_stage1`` 0 in every cycle without a new tone; the tail cycles clear it.
-     - planned: revision 1 bench
+     - revision 1 bench, test=regs: a clear inside a detector gap must read 0 and ``cfg_irq`` falls; the reopening of the input gate after a mask write is not tested alone
    * - V5
      - Dropped beats (FIRST_LATE), ``det_data`` without a transfer and held beats were
        not listed as never setting the bit, and no check put a clip on a dropped tone.
      - medium
      - Listed in "Saturation".
-     - planned: revision 1 bench, clips on dropped tones only
+     - revision 1 bench, test=regs: clips on pilots, unused bins, tones beyond N_SD, segments outside ``SEG_MASK``, late beats and ``det_data`` with ``det_valid`` 0; test=framing: fill tones behind clipping dropped bins
    * - V6
      - ``x`` = -16 clips at unity weight, which the text did not say.
      - low
      - Stated in "Saturation", with the boundary weights of both signs.
-     - planned: revision 1 bench, boundary pairs
+     - revision 1 bench, test=regs: kept tones at exactly +15 and -15 (15 x 33, -16 x 31, -8 x 62, -15 x 33) and one clip of each sign
    * - V7
      - Unlisted register bits had no stated behaviour.
      - low
      - They read 0 and ignore writes, in both revisions.
-     - planned: revision 1 bench
+     - revision 1 bench, test=regs: ``IRQ_ENABLE`` written with all ones reads 0x7F
    * - V8
      - No run of the test plan named the saturation cases.
      - low
      - The test plan names them.
-     - planned: revision 1 bench
+     - the test plan in doc/spec.rst names the revision 1 cases

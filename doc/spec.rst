@@ -992,6 +992,13 @@ until then their disable input is the unknown synchronizer output.
      - each reset alone at its minimum length from the start state, while the other
        domain has not been reset yet (see below)
      - ("Interface", Resets)
+   * - regs, resets and framing of the revision 1 bench (``eco/bench.patch``)
+     - ``ID`` 0x7D4A0114; SATURATION from one clip of each sign, from each of the 96
+       lane and LLR positions alone, never from exactly +15 or -15 or from dropped or
+       fill tones; ``cfg_irq`` with its enable; a write of 1 while clips keep coming and
+       in the cycle after ``cfg_irq`` rises; each reset alone in the middle of clips with
+       an access in the first cycle after it
+     - ("Interface", Saturation)
 
 The reset cases are covered by these runs and tasks of the testbench:
 

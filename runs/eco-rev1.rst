@@ -1,4 +1,4 @@
-Functional ECO of release 1.3 (e1 to e3)
+Functional ECO of release 1.3 (e1 to e4)
 ========================================
 
 Release 1.3 adds ``ERROR[6]`` SATURATION with its enable and the revision field
@@ -87,9 +87,13 @@ at -36.9 ps. Repair, limited to the new cells, stopped at -74.9 ps (RSZ-0062), a
 tool's repair priced area too high for the last steps (RSZ-9933). Two changes
 followed (e2): a standing driver with under 150 ps of setup slack feeds the new logic
 through a BUFx2 of its own beside it (99 drivers), and the repair of the ECO takes
-the layout tool's setting in ``tools/layout_eco.tcl``. e2 also gave the macros back
-their fixed status, which the locked legalization had reset (e3 is the same layout
-with that fixed).
+the layout tool's setting in ``tools/layout_eco.tcl``. In e2 the 17 macros came out PLACED, not fixed, because the locked
+legalization set every standing cell back to PLACED; e3 restores each cell's own
+status. In e3 the new registers carried their synthesized names with plain brackets,
+while the database keeps them escaped (``u_regs.error\[5\]``), so the DEF wrote them
+as bus bits and sign-off's power session found none of their pins in its SPEF (run
+q2, STA-1648 and STA-1650). e4 names them in the escaped form; its layout is
+otherwise that of e3, with the same figures.
 
 Repair and routing
 ------------------
@@ -104,7 +108,7 @@ flow's extraction reads fast-corner hold better than sign-off's
 .. list-table::
    :header-rows: 1
 
-   * - step (e3, flow timing)
+   * - step (e4, flow timing)
      - setup SS
      - hold SS
      - hold FF
@@ -128,8 +132,9 @@ router reported no violation, and no net is left unrouted.
 Cells added, by kind
 --------------------
 
-From the DEFs of ``recover_final`` and ``eco_rev1``: 1,147 cells added, none removed,
-moved or resized among the standing ones.
+From the DEFs of ``recover_final`` and ``eco_rev1`` (e4): 1,147 cells added, none
+removed, moved or resized among the standing ones. 798 standing nets carry new wires,
+beside the 1,147 new nets.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +160,44 @@ None of the change could have been made in metal on this layout, which has no sp
 cells. With spare gates, the revision field would have needed one OR gate in the read
 data of bit 4. The saturation event needs registers and about a thousand gates in any
 case.
+
+Goals of the configuration
+--------------------------
+
+``signoff/tdmap_rev1.toml`` sets four goals beside the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 2,094
+     - twice the 1,047 cells of the netlist difference (1,033 gates, 14 registers)
+   * - ``cells_moved``
+     - 0
+     - every standing cell keeps its place
+   * - ``nets_rerouted``
+     - at most 2,100
+     - the 1,913 nets that the edit touched and the repair's new net, with a tenth more
+       for nets that the repair and the router change beside them
+   * - ``power_mw``
+     - at most 70.6 mW
+     - release 1.2's 70.25 mW (sr4) and 0.5%
+
+The frozen check passed on e3 in run q2 (6 of 6 items) with the except patterns of the
+configuration; the first patterns, written with ``?`` for the brackets, matched
+nothing (run q1), since sign-off matches the escaped names. The equivalence of e3's
+netlist with the patched copy's synthesized netlist passed in run q1 (6 of 6 items).
+
+Failed or unchecked
+-------------------
+
+- e1: setup at SS -74.9 ps after repair (above).
+- The 18 base gates left without load are not taken out; they cost leakage and
+  area only.
+- The isolation threshold of 150 ps was set from e1's two late paths, not derived
+  from a margin analysis; 99 drivers fell under it.
+- The hold margin of the ECO's repair is the flow's 10 ps at FF; sign-off's hold at
+  FF on e4 is given by its sign-off run.

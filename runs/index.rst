@@ -181,10 +181,10 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
    * - `Functional ECO of release 1.3 <eco-rev1.rst>`_
      - ``eco_rev1`` on ``recover_final``: 14 registers, 1,033 copied gates, 99 isolation
        buffers and 1 hold buffer added, no standing cell moved; e1 at -74.9 ps after
-       repair, e3 closed in the flow
-     - 8.5 (slow, flow, e3); -74.9 (e1)
+       repair, e4 closed in the flow
+     - 8.5 (slow, flow, e4); -74.9 (e1)
      -
-     - 11.6 (fast, flow), shift 10.7 (fast, flow), e3
+     - 11.6 (fast, flow), shift 10.7 (fast, flow), e4
      -
-     - 0 router violations (e3)
-     - 1,147 cells added (e3)
+     - 0 router violations (e4)
+     - 1,147 cells added (e4)
