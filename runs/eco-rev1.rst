@@ -186,6 +186,12 @@ Goals of the configuration
      - at most 70.6 mW
      - release 1.2's 70.25 mW (sr4) and 0.5%
 
+Sign-off's record run sp7 (``runs/release-runs.rst``) measured on e4:
+``cells_added`` 1,147, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 1,945 (the 798 standing nets with new wires and the 1,147 new nets),
+and ``power_mw`` 70.37 mW; the goals check passed (8 of 8 items). Its before-and-after
+table of every release 1.2 figure is in ``runs/release-runs.rst``.
+
 The frozen check passed on e3 in run q2 (6 of 6 items) with the except patterns of the
 configuration; the first patterns, written with ``?`` for the brackets, matched
 nothing (run q1), since sign-off matches the escaped names. The equivalence of e3's
@@ -199,5 +205,10 @@ Failed or unchecked
   area only.
 - The isolation threshold of 150 ps was set from e1's two late paths, not derived
   from a margin analysis; 99 drivers fell under it.
-- The hold margin of the ECO's repair is the flow's 10 ps at FF; sign-off's hold at
-  FF on e4 is given by its sign-off run.
+- The hold margin of the ECO's repair is the flow's 10 ps at FF. Sign-off read func
+  hold at FF as +8.3 ps and shift hold at FF as +8.0 ps on e4 (sp7), the same as on
+  release 1.2.
+- A mutant draw with another seed (``--seed 7``) on the patched copy caught 24 of 30
+  in all (the bar is 85%). Its survivor in the event channel (the cfg side's
+  acknowledge falling while the request is still seen) got a test afterwards (commit
+  611de53), which sp7 did not yet run; six survivors in unchanged logic remain.

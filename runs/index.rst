@@ -188,3 +188,13 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations (e4)
      - 1,147 cells added (e4)
+   * - `Record run of release 1.3 <release-runs.rst>`_
+     - sp7, commit 6224e23: ``make signoff`` of ``tdmap_rev1`` with ``--record`` from a
+       clean checkout, SIGNOFF PASS (29 checks), TRUNK PASS, project checks and the
+       recovery's targets passed; 1.1 and 1.2 DEFs byte-identical to sr5 and sr4
+     - 12.7 (sp7)
+     -
+     - func 8.3 (FF), shift 18.0 (SS), 8.0 (FF), sp7
+     -
+     - 0 router violations, 0 DRC violations (sp7)
+     - 24,810 um2 cells (sp7)

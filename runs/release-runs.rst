@@ -1,5 +1,5 @@
-Release runs of 1.1 and 1.2 (sr1 to sr5)
-========================================
+Release runs of 1.1 to 1.3 (sr1 to sr5, sp7)
+============================================
 
 Release run of 1.1 (sr1)
 ------------------------
@@ -362,3 +362,126 @@ Its figures equal sr1's (setup +12.9 ps, hold +8.8 ps, power 71.839 mW, cell are
 shifted, the cut chain caught, idle ratio 2.34%) and the power report passed after it,
 and make exited 0. Both configurations therefore pass ``--release`` on commit a71225a.
 
+
+Record run of release 1.3 (sp7): SIGNOFF PASS
+---------------------------------------------
+
+Sign-off refuses ``--record`` and ``--release`` in one run (above), and
+``tdmap_rev1`` had no rows in ``runs/signoff.csv``, so release 1.3 first needs a record
+run of its own. ``make signoff SIGNOFF_CONFIGS=tdmap_rev1 SIGNOFF_FLAGS="--record -j
+8"`` ran in a clean checkout of commit 6224e23 whose build folder was that of sr4 and
+sr5. Make built the patched copy, its synthesis, the netlist difference, the four ECO
+stages, the GDS merges and the views, and then ran sign-off (125 minutes) and the
+scripts after it; 138 minutes in all, exit 0::
+
+    PASS  equiv        6 of 6 items passed, 885 s
+    PASS  frozen       6 of 6 items passed, 1117 s
+    PASS  mutants      2 of 2 items passed, 1271 s
+    PASS  lvs          7 of 7 items passed, 2106 s
+    PASS  slack        36 of 36 items passed, 2799 s
+    PASS  power        4 of 4 items passed, 4052 s
+    PASS  drc          3 of 3 items passed, 4307 s
+    PASS  ir           2 of 2 items passed, 4492 s
+    PASS  routing      6 of 6 items passed, 7398 s
+    PASS  sdc          22 of 22 items passed, 7451 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tdmap_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other checks (lock, size, design, bench, structure, placement, coverage,
+crossings, rtl, grid, electrical, parasitics, corners, macros, gatesim, exceptions,
+constrained, clocks) passed as well. The 19 rows it wrote are in ``runs/signoff.csv``.
+It is not the release run: ``--release`` on ``tdmap_rev1`` is still to run, and compares
+its figures with these rows.
+
+The databases that the run's make rebuilt are byte-identical to the judged ones
+(sha256 of the DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - DEF sha256
+     - judged by
+   * - ``final`` (1.1)
+     - e3f5af4086c559cfb1529ba07d72b9b9cd09d41a12742ca981fb6738b6c89599
+     - sr5 (``report.json`` inputs)
+   * - ``trim`` (start of 1.2)
+     - a21188694ce17e84c59c1783d04f485e584884cd4e4a9048f126cd142d7175c2
+     - sr4
+   * - ``recover_final`` (1.2, start of 1.3)
+     - 79e0c8f505c2a13be09b52b42426534e99be9efc8142396322a7c29658dbf489
+     - sr4, and sp7 as the frozen start
+   * - ``eco_rev1`` (1.3)
+     - 7cdd9a2c074478cec79860ee231bc8ec571dac45288ecd7a9adcc1cadf36b2be
+     - sp7; equal to the ECO built in the working build folder (e4)
+
+The 1.1 and 1.2 configurations therefore need no new run. Their GDS files were merged
+again in this build folder, since their content stamps were new there; the bytes differ
+in the file header, and KLayout's layout comparison finds the release 1.2 GDS identical
+to the one merged before.
+
+Figures of sp7 and the scripts after it, against release 1.2 (sr4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (sr4)
+     - release 1.3 (sp7)
+   * - setup, func SS / TT / FF (ps)
+     - +12.1 / +103.4 / +147.9
+     - +12.7 / +103.6 / +147.8
+   * - hold, func SS / TT / FF (ps)
+     - +32.5 / +19.8 / +8.3
+     - +32.5 / +19.9 / +8.3
+   * - hold, shift SS / TT / FF (ps)
+     - +18.4 / +17.3 / +7.8
+     - +18.0 / +17.5 / +8.0
+   * - power at TT on the workload
+     - 70.25 mW
+     - 70.37 mW (+0.16%, goal 70.6)
+   * - IR drop, worst rail
+     - 0.92%
+     - 0.92% (0.924)
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+   * - cell area, placed cells
+     - 24,710 um2, 117,444
+     - 24,810 um2, 118,591
+   * - frozen: added, removed, resized, moved, nets rerouted
+     - 4, 7,131, 61,746, 0, 24,105 (from ``trim``)
+     - 1,147, 0, 0, 0, 1,945 (from ``recover_final``; goals 2,094, -, -, 0, 2,100)
+   * - mutants caught, all and control; coverage of lines and branches
+     - 93.3%, 80.0%; 100%, 99.8%
+     - 93.3%, 80.0%; 100%, 99.8%
+   * - trunk, slow: insertion, skew; gates input, bank0, bank1, output (ps)
+     - 373.4, 42.8; 133.4, 143.6, 128.1, 137.8
+     - 373.4, 42.8; 133.4, 143.6, 128.1, 137.8
+   * - trunk, fast: insertion, skew (ps)
+     - 260.7, 40.5
+     - 260.7, 40.5
+   * - leaves of ``core_clk``
+     - 41,953
+     - 41,964 (the 11 new core registers)
+   * - gate enables, least setup / hold slack (ps)
+     - 142.8 / 184.3
+     - 135.5 / 184.4
+   * - SLVT share, idle ratio
+     - 12.6%, 2.19%
+     - 12.5%, 2.18%
+   * - scan shift
+     - 16 of 16 chains, cut chain caught
+     - 16 of 16 chains at their new lengths, cut chain caught
+   * - standard-cell leakage at SS, hold buffers
+     - 4.70 mW, 6,219
+     - 4.70 mW, 6,220
+   * - power report, busy window at TT
+     - 156.64 mW
+     - 157.15 mW
+
+The trunk report per region at both corners is ``runs/trunk-rev1.txt`` (TRUNK PASS).
+The input region gained 8 leaves (2,899) and the ungated branch 3 (385); their latest
+leaves moved by 0.1 ps. The least setup slack of a gate enable fell from 142.8 to
+135.5 ps, in the input region; that path was not traced.

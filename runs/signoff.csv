@@ -37,3 +37,22 @@ tdmap_power,setup_slack_ns,0.01211
 tdmap_power,synth_cells,92130
 tdmap_power,timed_endpoints,176142
 tdmap_power,wire_length_um,1.21878e+06
+tdmap_rev1,bench_busy_end_ns,17313.6
+tdmap_rev1,bench_busy_start_ns,14433.5
+tdmap_rev1,bench_cycles_per_symbol,1038
+tdmap_rev1,bench_idle_end_ns,21088.2
+tdmap_rev1,bench_idle_start_ns,18312.2
+tdmap_rev1,cell_area_um2,24810.5
+tdmap_rev1,core_area_um2,71671
+tdmap_rev1,die_area_um2,72848.6
+tdmap_rev1,die_aspect,1.39622
+tdmap_rev1,excepted_endpoints,200
+tdmap_rev1,exceptions,14
+tdmap_rev1,hold_slack_ns,0.007981
+tdmap_rev1,max_delays_ns,15.694
+tdmap_rev1,period_ns,0.694
+tdmap_rev1,power_mw,70.3664
+tdmap_rev1,setup_slack_ns,0.012687
+tdmap_rev1,synth_cells,92765
+tdmap_rev1,timed_endpoints,176198
+tdmap_rev1,wire_length_um,1.22584e+06
