@@ -1,5 +1,5 @@
---- a/tb/tdmap_tb.sv	2026-12-25 12:26:12.003005175 +0000
-+++ b/tb/tdmap_tb.sv	2026-12-25 12:48:35.175299890 +0000
+--- a/tb/tdmap_tb.sv
++++ b/tb/tdmap_tb.sv
 @@ -21,7 +21,7 @@
    localparam logic [9:0] ADDR_ERROR = 10'h004;
    localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h005;
@@ -37,7 +37,7 @@
  
    task automatic load_cases();
      int pointer;
-@@ -285,10 +299,359 @@
+@@ -285,10 +299,361 @@
        fail("case file larger than the bench's tables");
        finish_bench();
      end
@@ -356,6 +356,7 @@
 +  int sweep_symbol;
 +  int gap_symbol;
 +  int once_symbol;
++  int held_symbol;
 +
 +  function automatic void plan_regs_symbols();
 +    model_copy = new_record(sym_ru_cfg(0), sym_mask(0), sym_seed(0), SHAPE_NONE);
@@ -366,6 +367,7 @@
 +    plan_sweep(sweep_symbol);
 +    gap_symbol = new_record(sym_ru_cfg(0), 0, sym_seed(0), SHAPE_GAP);
 +    once_symbol = one_clip(32'hF5, 32'h5A7E_0006, 6, 300, 7, 1'b0);
++    held_symbol = new_record(32'hF5, 0, 32'h5A7E_0009, SHAPE_EDGES);
 +  endfunction
 +
 +  // symbols of the resets run, all 4x996 on its mask 0
@@ -397,7 +399,7 @@
    function automatic int data_tones(input logic [2:0] ru_size);
      case (ru_size)
        3'd0: return 24;
-@@ -382,6 +745,12 @@
+@@ -382,6 +747,12 @@
    logic [31:0] expected_error = '0;
    logic [31:0] error_unknown = '0;
  
@@ -410,7 +412,7 @@
    // access in flight
    bit cfg_busy = 1'b0;
    logic [9:0] busy_addr;
-@@ -397,6 +766,7 @@
+@@ -397,6 +768,7 @@
    bit core_unknown = 1'b1;
    bit cfg_unknown = 1'b1;
    bit det_quiet = 1'b0;
@@ -418,7 +420,19 @@
  
    // detector driver
    int det_queue [$];
-@@ -455,6 +825,10 @@
+@@ -416,6 +788,11 @@
+   int det_hold_count = 0;
+   longint det_start_after = 0;
+   longint det_last_cycle = 0;
++  int timed_symbol = -1;
++  int timed_beat = -1;
++  longint timed_cfg_cycle = 0;
++  realtime timed_time = 0;
++  realtime timed_cfg_rise = 0;
+ 
+   // symbol progress, by record
+   bit started [MAX_SYMBOLS];
+@@ -455,6 +832,10 @@
    bit idle_reported = 1'b0;
  
    task automatic core_reset_state();
@@ -429,7 +443,7 @@
      det_queue.delete();
      det_symbol = -1;
      det_raw_left = 0;
-@@ -516,6 +890,8 @@
+@@ -516,6 +897,8 @@
        done_cycle[symbol] = core_cycle;
        done_time[symbol] = $realtime;
        expected_error |= sym_errors(symbol);
@@ -438,7 +452,7 @@
        symbols_out++;
        symbols_since_reset++;
        expect_symbol = -1;
-@@ -540,6 +916,7 @@
+@@ -540,6 +923,7 @@
                       symbol, sym_ru_cfg(symbol)));
      previous_cfg = sym_ru_cfg(symbol);
      started[symbol] = 1'b1;
@@ -446,7 +460,19 @@
      start_time[symbol] = $realtime;
      symbols_started++;
      expect_queue.push_back(symbol);
-@@ -580,6 +957,7 @@
+@@ -560,6 +944,11 @@
+     if (det_stray_left > 0) begin
+       det_stray_left--;
+     end else begin
++      if (det_symbol == timed_symbol && det_beat == timed_beat) begin
++        timed_time = $realtime;
++        timed_cfg_cycle = cfg_cycle;
++        timed_cfg_rise = cfg_rise_time;
++      end
+       if (det_beat == 0)
+         symbol_started(det_symbol);
+       det_beat++;
+@@ -580,6 +969,7 @@
        det_current_first = 1'b0;
      end else begin
        {det_state, det_current} = make_beat(det_state);
@@ -454,7 +480,7 @@
        det_current_first = det_beat == 0;
      end
    endtask
-@@ -599,6 +977,7 @@
+@@ -599,6 +989,7 @@
            det_current_first = 1'b0;
          end else begin
            {det_state, det_current} = make_beat(det_state);
@@ -462,7 +488,7 @@
            det_current_first = 1'b1;
          end
        end
-@@ -609,7 +988,7 @@
+@@ -609,7 +1000,7 @@
        det_current_first = 1'b0;
      end
      offer = (det_symbol >= 0 || det_raw_active) && det_hold_count == 0
@@ -471,7 +497,7 @@
      if (det_hold_count > 0)
        det_hold_count--;
      if (core_inputs_random) begin
-@@ -671,14 +1050,16 @@
+@@ -671,14 +1062,16 @@
          && det_stray_left == 0 && det_beat > 0 && !room_may_fall(det_symbol))
        fail($sformatf("det_ready 0 at beat %0d of symbol %0d with both ports at full rate", det_beat, det_symbol));
  
@@ -491,7 +517,27 @@
      end
    endtask
  
-@@ -946,16 +1327,54 @@
+@@ -753,6 +1146,19 @@
+       fail("cfg_ack or cfg_irq unknown");
+   end
+ 
++  // cfg_clk edges, for latencies counted in cycles
++  longint cfg_cycle = 0;
++  realtime cfg_rise_time = 0;
++  longint irq_rise_cycle = 0;
++
++  always @(posedge cfg_clk) begin
++    cfg_cycle++;
++    cfg_rise_time = $realtime;
++  end
++
++  always @(posedge cfg_irq)
++    irq_rise_cycle = cfg_cycle;
++
+   task automatic cfg_acked(input bit we, input logic [9:0] addr, input logic [31:0] wdata);
+     if (!we) return;
+     if (addr == ADDR_CTRL)
+@@ -946,16 +1352,54 @@
        wait_done(last);
    endtask
  
@@ -549,7 +595,7 @@
    endtask
  
    // resets are asserted between edges and released right after the last rising edge they must
-@@ -987,6 +1406,7 @@
+@@ -987,6 +1431,7 @@
      cfg_rst_n = 1'b0;
      expected_error = '0;
      error_unknown = '0;
@@ -557,7 +603,7 @@
      cfg_inputs_random = random_inputs;
      repeat (edges - 1) @(posedge cfg_clk);
      cfg_inputs_random = 1'b0;
-@@ -1179,6 +1599,18 @@
+@@ -1179,6 +1624,18 @@
      run_series(8, 8);
      check_error("clean symbol");
      check_irq(1'b0);
@@ -576,7 +622,7 @@
    endtask
  
    task automatic check_irq(input bit expected);
-@@ -1277,7 +1709,7 @@
+@@ -1277,7 +1734,7 @@
      check_irq(1'b1);
      wait_beat(3, 200);
      cfg_reset_edges(8, 1'b1);
@@ -585,11 +631,41 @@
      reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
      reg_expect(ADDR_CTRL, 32'h1, 32'h1, "(CTRL after cfg reset)");
      check_mask(0, 16);
-@@ -1367,6 +1799,78 @@
+@@ -1352,6 +1809,8 @@
+       clear_error();
+     end
+ 
++    request_in_cfg_reset();
++
+     if (applied_ru_cfg != sym_ru_cfg(7))
+       write_ru_cfg(sym_ru_cfg(7));
+     reg_write(ADDR_CTRL, 32'h1);
+@@ -1367,6 +1826,99 @@
      check_mask(40, 1);
      clear_error();
      check_error("end of the reset test");
 +    saturation_resets();
++  endtask
++
++  // A read of STATUS raised in each cycle of a cfg reset is dropped or carried out, and raises
++  // no event. The access before it is an invalid RU_CFG write, whose event has landed, so
++  // ERROR must read 0 after release.
++  task automatic request_in_cfg_reset();
++    for (int at = 0; at < 7; at++) begin
++      write_ru_cfg(32'h06);
++      check_error("invalid RU_CFG before a request in cfg reset");
++      fork
++        cfg_reset_edges(8, 1'b0);
++        begin
++          wait (cfg_rst_n === 1'b0);
++          repeat (at) @(negedge cfg_clk);
++          cfg_req = 1'b1;
++          cfg_we = 1'b0;
++          cfg_addr = ADDR_STATUS;
++        end
++      join
++      check_error($sformatf("after a STATUS request raised in cycle %0d of a cfg reset", at));
++    end
 +  endtask
 +
 +  // each reset alone in the middle of clips, and an access in the first cycle after it
@@ -664,7 +740,7 @@
    endtask
  
    // both resets from random inputs, the core released lead cfg_clk cycles ahead of the register port
-@@ -1376,6 +1880,7 @@
+@@ -1376,6 +1928,7 @@
      cfg_rst_n = 1'b0;
      core_reset_state();
      expected_error = '0;
@@ -672,7 +748,7 @@
      core_inputs_random = 1'b1;
      cfg_inputs_random = 1'b1;
      repeat (7 - lead) @(posedge cfg_clk);
-@@ -1424,8 +1929,8 @@
+@@ -1424,8 +1977,8 @@
      reg_expect(ADDR_IRQ_ENABLE, 32'h2A, '1, "(IRQ_ENABLE, back to back)", 1'b1);
      reg_expect(ADDR_MASK + 5, mask_shadow[5], '1, "(mask word 5, back to back)", 1'b1);
      reg_expect(ADDR_CTRL, 32'h1, '1, "(CTRL, back to back)", 1'b1);
@@ -683,7 +759,7 @@
      reg_expect(ADDR_STATUS, 32'h3, 32'h3, "(STATUS, back to back)", 1'b1);
      reg_write(ADDR_IRQ_ENABLE, 32'h0, 1'b1);
  
-@@ -1562,7 +2067,7 @@
+@@ -1562,7 +2115,7 @@
        reg_expect(ADDR_CTRL, 32'h0, '1, "(CTRL after core reset)");
        reg_expect(ADDR_RU_CFG, RU_CFG_RESET, '1, "(RU_CFG after core reset)");
        reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, "(IRQ_ENABLE after cfg reset)");
@@ -692,7 +768,7 @@
        check_error("after the core reset, cfg reset first");
        clear_error();
        check_error("cleared after both resets");
-@@ -1615,10 +2120,12 @@
+@@ -1615,10 +2168,12 @@
        write_ru_cfg(valid[i]);
        reg_expect(ADDR_RU_CFG, valid[i], 32'hF7, "(RU_CFG)");
      end
@@ -708,7 +784,7 @@
      reg_write(ADDR_IRQ_ENABLE, 32'h0);
      reg_write(ADDR_ID, 32'h0);
      reg_expect(ADDR_ID, ID_VALUE, '1, "(ID after a write)");
-@@ -1636,7 +2143,7 @@
+@@ -1636,7 +2191,7 @@
        fail("beats without det_first were not taken");
      expected_error |= FIRST_LATE;
      check_error("three sources");
@@ -717,11 +793,39 @@
        reg_write(ADDR_IRQ_ENABLE, 32'h1 << b);
        check_irq(expected_error[b]);
      end
-@@ -1676,6 +2183,131 @@
+@@ -1676,6 +2231,188 @@
      cfg_wait(10);
      reg_expect(ADDR_STATUS, 32'h0001_0003, 32'hFFFF_0003, "(STATUS after a symbol)");
      check_error("after the symbol");
 +    test_saturation();
++  endtask
++
++  // Latency of a clip to cfg_irq, in cfg_clk edges after the beat that carries it. The request
++  // rises within 8 core_clk cycles, the bit is set at the third or fourth edge that sees it,
++  // and cfg_irq follows at the next edge.
++  int latency_low = 99;
++  int latency_high = 0;
++  realtime phase_low = 5.0;
++  realtime phase_high = 0.0;
++
++  task automatic check_clip_latency(input string where);
++    int seen;
++    int request_edges;
++    seen = int'(irq_rise_cycle - timed_cfg_cycle);
++    request_edges = $rtoi((timed_time + 8 * core_period - timed_cfg_rise) / 5.0);
++    if (timed_time == 0 || irq_rise_cycle <= timed_cfg_cycle)
++      fail($sformatf("no cfg_irq after the beat of %s", where));
++    else if (seen < 4 || seen > request_edges + 5)
++      fail($sformatf("cfg_irq rose %0d cfg_clk edges after the beat of %s, %0.3f ns after an edge; allowed 4 to %0d",
++                     seen, where, timed_time - timed_cfg_rise, request_edges + 5));
++    if (seen < latency_low)
++      latency_low = seen;
++    if (seen > latency_high)
++      latency_high = seen;
++    if (timed_time - timed_cfg_rise < phase_low)
++      phase_low = timed_time - timed_cfg_rise;
++    if (timed_time - timed_cfg_rise > phase_high)
++      phase_high = timed_time - timed_cfg_rise;
 +  endtask
 +
 +  // SATURATION and its enable, with the bench's own symbols on mask 0
@@ -733,6 +837,7 @@
 +    int sweep;
 +    int gap;
 +    int once;
++    int held;
 +    int waited;
 +    edges = edges_symbol;
 +    positive = positive_symbol;
@@ -740,8 +845,9 @@
 +    sweep = sweep_symbol;
 +    gap = gap_symbol;
 +    once = once_symbol;
-+    if (sat_clip[edges] || !sat_clip[positive] || !sat_clip[negative] || !sat_clip[sweep] || !sat_clip[gap]
-+        || !sat_clip[once])
++    held = held_symbol;
++    if (sat_clip[edges] || sat_clip[held] || !sat_clip[positive] || !sat_clip[negative] || !sat_clip[sweep]
++        || !sat_clip[gap] || !sat_clip[once])
 +      fail("bench: a shaped symbol does not clip as planned");
 +
 +    // bit 6 of both registers with no event
@@ -791,6 +897,10 @@
 +    // One clip, and a write of 1 in the first cycle after cfg_irq shows it. The write comes
 +    // within the worst case latency of the clip, but the bit was set before the request, and
 +    // one clip sets it once, so it stays 0.
++    timed_symbol = once;
++    for (int k = 1023; k >= 0; k--)
++      if (kept_tone(once, clip_lane[once] % 4, k) == clip_tone[once])
++        timed_beat = k;
 +    run_series(once, once, 1'b0);
 +    waited = 0;
 +    do begin
@@ -799,6 +909,7 @@
 +    end while (cfg_irq !== 1'b1 && waited < CFG_TIMEOUT);
 +    if (cfg_irq !== 1'b1)
 +      fail("no cfg_irq for a single clip");
++    check_clip_latency("the single clip");
 +    reg_write(ADDR_ERROR, SATURATION, 1'b1);
 +    sat_required[once] = 1'b0;
 +    wait_done(once);
@@ -809,10 +920,15 @@
 +    // every LLR of every lane clipped alone, the detector held while the bit is read and cleared
 +    run_series(sweep, sweep, 1'b0);
 +    sat_required[sweep] = 1'b0;
++    timed_symbol = sweep;
 +    for (int i = 0; i < SWEEP_POINTS; i++) begin
++      timed_beat = sweep_bin[i];
++      timed_time = 0;
 +      wait_beat(sweep, sweep_bin[i] + 1);
 +      det_pause = 1'b1;
 +      cfg_wait(12);
++      if (sweep_kept[i])
++        check_clip_latency($sformatf("sweep point %0d", i));
 +      reg_read(ADDR_ERROR, data);
 +      if (data[6] !== sweep_kept[i])
 +        fail($sformatf("ERROR[6] is %b after LLR %0d of lane %0d clipped alone in bin %0d", data[6],
@@ -821,10 +937,15 @@
 +        reg_write(ADDR_ERROR, SATURATION);
 +        sat_expect(1'b0, $sformatf("after clearing the clip of sweep point %0d", i));
 +      end
++
++      // the next clip comes at another phase of cfg_clk
++      core_wait(i % 8);
 +      det_pause = 1'b0;
 +    end
 +    wait_done(sweep);
 +    check_error("after the clip sweep");
++    $display("NOTE cfg_irq rose %0d to %0d cfg_clk edges after the beat of a clip, taken %0.3f to %0.3f ns after an edge",
++             latency_low, latency_high, phase_low, phase_high);
 +
 +    // a write of 1 while clips keep coming, then again in a quiet gap
 +    reg_write(ADDR_IRQ_ENABLE, SATURATION);
@@ -844,12 +965,24 @@
 +    check_irq(1'b1);
 +    wait_done(gap);
 +    check_error("after the gap symbol");
++
++    // a mask write with the bit held, then a clean symbol through the reopened input gate
++    reg_write(ADDR_CTRL, 32'h0);
++    wait_status(1);
++    reg_write(ADDR_MASK + 100, mask_shadow[100]);
++    sat_expect(1'b1, "after a mask write");
++    reg_write(ADDR_CTRL, 32'h1);
++    run_series(held, held);
++    check_error("after a clean symbol behind a mask write with SATURATION held");
++    check_irq(1'b1);
 +    clear_error();
++    check_error("after the held bit was cleared");
++    check_irq(1'b0);
 +    reg_write(ADDR_IRQ_ENABLE, 32'h0);
    endtask
  
    // test sequence
-@@ -1684,7 +2316,13 @@
+@@ -1684,7 +2421,13 @@
        started[s] = 1'b0;
        output_done[s] = 1'b0;
        beats_taken[s] = 0;
