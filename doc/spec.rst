@@ -997,8 +997,13 @@ until then their disable input is the unknown synchronizer output.
        lane and LLR positions alone, never from exactly +15 or -15 or from dropped or
        fill tones; ``cfg_irq`` with its enable; a write of 1 while clips keep coming and
        in the cycle after ``cfg_irq`` rises; each reset alone in the middle of clips with
-       an access in the first cycle after it
-     - ("Interface", Saturation)
+       an access in the first cycle after it. regs times every single clip from the
+       ``core_clk`` edge that takes its beat to the rise of ``cfg_irq``, in ``cfg_clk``
+       edges at phases spread over a ``cfg_clk`` period, against the latency bound, and
+       sends a clean symbol through the input gate after a mask write with the bit held.
+       resets raises a read of ``STATUS`` in each ``cfg_clk`` cycle of a cfg reset that
+       follows an invalid ``RU_CFG`` write, and expects ``ERROR`` 0 after release.
+     - ("Interface", Saturation, Resets)
 
 The reset cases are covered by these runs and tasks of the testbench:
 
@@ -1041,8 +1046,10 @@ domain are judged only from its first reset on.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Six mutants of the sign-off's draw survive every run. Each was worked through against
-the RTL, and none can change a port, for these reasons:
+Six mutants of the sign-off's draw survive every run, and the draw with seed 7 on the
+revision 1 copy leaves seven, one of them in the first row below. Each was worked
+through against the RTL and tried against the testbench's runs, and none can change a
+port in a run of the testbench, for these reasons:
 
 .. list-table::
    :header-rows: 1
@@ -1050,8 +1057,9 @@ the RTL, and none can change a port, for these reasons:
 
    * - mutant
      - why no port can see it
-   * - ``wr_active`` reset value stuck at 1, ``take`` ignoring ``wr_active``
-       (``tdmap_bank``), ``tone_last`` ignoring the lane phase (``tdmap_select``)
+   * - ``wr_active`` reset value stuck at 1, ``wr_active`` stuck at 1 (seed 7), ``take``
+       ignoring ``wr_active`` (``tdmap_bank``), ``tone_last`` ignoring the lane phase
+       (``tdmap_select``)
      - the selector sends a lane tones only between that lane's symbol start and its
        last tone, and the start reaches the bank about three cycles before the first
        tone and sets ``wr_active`` itself
@@ -1062,6 +1070,33 @@ the RTL, and none can change a port, for these reasons:
      - when the last write of n+1 closes during the read of n the two tags become
        equal and ``hazard_clear`` is already 1, and when the read closes in the same
        cycle ``!read_closes`` masks the term
+   * - ``read_count[9]`` stuck at 0 in ``ahead_same`` (``tdmap_bank``, seed 7)
+     - ``read_count`` restarts at every read start and stops at the symbol's last word,
+       so it never passes W = 500 and bit 9 is always 0
+   * - ``bank_tail != 0`` stuck at 0 in the stream 1 bank enable (``tdmap_seq``), and
+       ``bank0_on`` stuck at 1 (``tdmap_clocks``), both seed 7
+     - both change only the bank edges after ``bank_busy`` falls. Without the tail the
+       stream 1 gate passes its last edge three cycles after the last write or read
+       issues, and the last bank registers to move (``wr_done``, ``rd_valid``) have
+       settled by then. With ``bank0_on`` stuck the read start still waits for
+       ``bank1_on``, which the same enable drives, and the extra stream 0 edges find
+       every bank register at rest
+   * - bank macro write enable stuck at 1 (``tdmap_sram_bank``, lane 1, seed 7)
+     - a read then also writes the queue head into the word being read. The macro
+       returns the old word, and the next symbol writes that word before reading it,
+       since every word is read once, so the written value is never read
+   * - ``port_valid`` left out of ``input_idle`` (``tdmap_input``, seed 7)
+     - ``sel_idle`` stays 1 for one more cycle after a beat is captured. For beat 0 that
+       cycle is the one with ``sym_start``, which masks ``sel_idle`` in the start
+       permission, the mask access and the input gate. For a beat dropped with
+       FIRST_LATE the input tail keeps the gate open, and only the cycle in which
+       ``det_ready`` returns for beat 0 moves, which the interface leaves free
+   * - ``test_mode`` stuck at 0 at the ``core_clk`` mux cell (``tdmap_clock_mux``, seed 7)
+     - it shows only in scan mode with ``scan_clk`` running. ``design.json`` gives
+       ``scan_clk`` no period, and sign-off's bench check fails a run that toggles it.
+       A regs task that read ``RU_CFG`` through the bridge with ``test_mode`` 1 and
+       ``core_clk`` stopped caught the mutant and failed that check, so it was taken
+       out. The scan shift simulation of the netlists shifts every chain through the mux
 
 Hazard checks made looser by one (``ahead_write`` without its +1, ``ahead_same`` with
 ``>=``) were tried by hand and fail stalls and decstall with wrong beats. Checks made
