@@ -211,4 +211,45 @@ Failed or unchecked
 - A mutant draw with another seed (``--seed 7``) on the patched copy caught 24 of 30
   in all (the bar is 85%). Its survivor in the event channel (the cfg side's
   acknowledge falling while the request is still seen) got a test afterwards (commit
-  611de53), which sp7 did not yet run; six survivors in unchanged logic remain.
+  611de53), which sp7 did not yet run.
+
+The same draw was repeated on the bench of commit bb3e674 in run m1-seed7, which
+ended ``FAIL mutants 1 of 2 items passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all (bar 85%)
+     - control (bar 70%)
+   * - seed 7, bench of commit 093645c (run out)
+     - 24 of 30, 80%
+     - 18 of 20, 90%
+   * - seed 7, bench of commit bb3e674 (run m1-seed7)
+     - 24 of 30, 80%
+     - 19 of 20, 95%
+
+The bridge starting an access with ``cfg_running`` stuck at 1 (mutant 104) is now
+caught by the resets run. A read of ``STATUS`` raised during a cfg reset makes the
+mutant repeat the bridge's previous access, an invalid ``RU_CFG`` write, and
+``ERROR`` then reads 0x10 after release where 0 is expected. The other seven stay,
+with their reasons in the specification's "Surviving mutants": the stream 1 bank tail
+(0) and ``bank0_on`` stuck at 1 (15) change only bank edges after every bank register
+has settled, ``read_count[9]`` (1) is always 0, the lane 1 write enable stuck at 1
+(16) writes only words already read, ``port_valid`` in ``input_idle`` (23) is masked
+by ``sym_start`` or the input tail, and ``wr_active`` stuck at 1 (102) is the case of
+the first row. The ``core_clk`` mux select (13) was caught by a regs task in scan
+mode, but that task toggles ``scan_clk``, which design.json declares unused, so the
+bench check failed and the task was taken out. The seed-7 draw therefore still misses
+its bar for all modules. The default draw on the same bench passed with the bench and
+coverage in run m1-default (``PASS mutants 2 of 2 items passed``: 28 of 30 in all,
+16 of 20 in control).
+
+The regs run now times each single clip from the edge that takes its beat to the rise
+of ``cfg_irq``. Over 97 clips, taken 0.12 to 4.89 ns after a ``cfg_clk`` edge, it rose
+5 to 6 ``cfg_clk`` edges after the beat, within the interface's bound. A copy of the
+bench with a probe on the event request, not committed, showed the request 6
+``core_clk`` cycles after the beat and the bit set at the fourth ``cfg_clk`` edge that
+saw it, in every case. The interface gives the third edge, and the fourth only for a
+synchronizer that resolves late, so a late synchronizer would set the bit one
+``cfg_clk`` cycle after the stated worst case. The interface is not changed yet.
