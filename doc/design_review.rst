@@ -155,8 +155,10 @@ field) was reviewed against the specification alone, before its RTL was written
        and a late synchronizer, and "about" gave no bound that a test can check.
      - high
      - "Saturation" gives the request within 8 ``core_clk`` cycles of the beat, the bit
-       at the third or fourth ``cfg_clk`` edge of the request, without "about".
-     - revision 1 bench, test=regs: the bit read after a single clip has left the block, and the sweep of the 96 positions; the bound itself is not timed to the cycle
+       at the fourth or fifth ``cfg_clk`` edge of the request, without "about". The
+       text first gave the third or fourth edge, one edge early, which the bench's
+       timing of the clips showed (``runs/eco-rev1.rst``).
+     - revision 1 bench, test=regs: the bit read after a single clip has left the block, and every clip of the sweep of the 96 positions timed from its beat to ``cfg_irq`` against the bound
    * - V2
      - The bound started at an internal point, and ``cfg_irq`` lags the bit by one
        ``cfg_clk`` cycle without the text saying so.
@@ -166,7 +168,7 @@ field) was reviewed against the specification alone, before its RTL was written
    * - V3
      - With the channel busy, the latency and the window of a write of 1 were open.
      - medium
-     - Worst case 16 ``core_clk`` plus 12 ``cfg_clk`` cycles, and the write's window
+     - Worst case 16 ``core_clk`` plus 13 ``cfg_clk`` cycles (12 before the correction of V1's edge), and the write's window
        given in pin terms, order free in between.
      - revision 1 bench, test=regs: a write of 1 at beat 100 of clips, set again by beat 400, and a write in the cycle after ``cfg_irq`` rises for a single clip
    * - V4

@@ -35,7 +35,7 @@ and outline do not change. At the registers:
 
 Driver software tells the revisions apart by ``ID[7:4]``. The saturation event takes
 the register bridge's event channel like the other error events, so it reaches
-``ERROR`` in at most 16 ``core_clk`` and 12 ``cfg_clk`` cycles after the beat that
+``ERROR`` in at most 16 ``core_clk`` and 13 ``cfg_clk`` cycles after the beat that
 holds the clip ("Interface", Saturation). The 14 new registers are in the scan chains
 of their clock regions, which grow by 8 (chain 15, input region), 3 (chain 12) and
 3 (chain 0).

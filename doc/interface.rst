@@ -238,11 +238,11 @@ holds for it:
   pending and sets the bit once. The bit does not count clips.
 - Latency. With room in every lane, the channel's request for a clip rises within 8
   ``core_clk`` cycles of the ``core_clk`` edge that takes the beat. The bit is set at
-  the third rising ``cfg_clk`` edge at which the request is 1, or the fourth when a
+  the fourth rising ``cfg_clk`` edge at which the request is 1, or the fifth when a
   synchronizer resolves late, and ``cfg_irq`` follows one ``cfg_clk`` cycle later.
   While the channel carries an earlier event, the request waits for the end of that
   transfer, at most 8 ``cfg_clk`` and 8 ``core_clk`` cycles. The worst case from the
-  beat to the bit is therefore 16 ``core_clk`` plus 12 ``cfg_clk`` cycles, and stalls
+  beat to the bit is therefore 16 ``core_clk`` plus 13 ``cfg_clk`` cycles, and stalls
   of the selector for lack of room add to it.
 - A write of 1 clears the bit. A clip in a beat taken after the write's ``cfg_ack``
   rises sets it again, and one in a beat taken more than the worst case above before

@@ -56,7 +56,7 @@ of 1 meeting an event, read meeting an event).
 
 Latency, the write of 1 and the resets are given in "Saturation" of the interface
 notes. With room in every lane, the request rises within 8 ``core_clk`` cycles of the
-edge that takes the beat, and the bit is set at the third or fourth ``cfg_clk`` edge
+edge that takes the beat, and the bit is set at the fourth or fifth ``cfg_clk`` edge
 of the request.
 
 ``sat_stage2`` loads on every edge of ``clk_input``, directly below ``u_cg_input``;

@@ -251,6 +251,12 @@ of ``cfg_irq``. Over 97 clips, taken 0.12 to 4.89 ns after a ``cfg_clk`` edge, i
 5 to 6 ``cfg_clk`` edges after the beat, within the interface's bound. A copy of the
 bench with a probe on the event request, not committed, showed the request 6
 ``core_clk`` cycles after the beat and the bit set at the fourth ``cfg_clk`` edge that
-saw it, in every case. The interface gives the third edge, and the fourth only for a
-synchronizer that resolves late, so a late synchronizer would set the bit one
-``cfg_clk`` cycle after the stated worst case. The interface is not changed yet.
+saw it, in every case. The interface gave the third edge, and the fourth only for a
+synchronizer that resolves late, so a late synchronizer would have set the bit one
+``cfg_clk`` cycle after the stated worst case. The text was one edge early: the request
+passes two synchronizer stages and the bridge's event register (``cfg_events``) before the register file
+takes it. The interface, the plan, the integration notes and review row V1 now give
+the fourth edge, or the fifth for a late synchronizer, and a worst case of 16
+``core_clk`` plus 13 ``cfg_clk`` cycles. The check allows 5 edges at least and the
+request's edges plus 5 at most, leaving out the late edge, which the simulator's
+synchronizers never take.
