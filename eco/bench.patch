@@ -793,7 +793,7 @@
        reg_write(ADDR_IRQ_ENABLE, 32'h1 << b);
        check_irq(expected_error[b]);
      end
-@@ -1676,6 +2231,188 @@
+@@ -1676,6 +2231,189 @@
      cfg_wait(10);
      reg_expect(ADDR_STATUS, 32'h0001_0003, 32'hFFFF_0003, "(STATUS after a symbol)");
      check_error("after the symbol");
@@ -801,8 +801,9 @@
 +  endtask
 +
 +  // Latency of a clip to cfg_irq, in cfg_clk edges after the beat that carries it. The request
-+  // rises within 8 core_clk cycles, the bit is set at the third or fourth edge that sees it,
-+  // and cfg_irq follows at the next edge.
++  // rises within 8 core_clk cycles, the bit is set at the fourth edge that sees it, and cfg_irq
++  // follows at the next edge. The fifth edge that the interface allows for a synchronizer that
++  // resolves late never occurs in simulation, so it is not allowed here.
 +  int latency_low = 99;
 +  int latency_high = 0;
 +  realtime phase_low = 5.0;
@@ -815,8 +816,8 @@
 +    request_edges = $rtoi((timed_time + 8 * core_period - timed_cfg_rise) / 5.0);
 +    if (timed_time == 0 || irq_rise_cycle <= timed_cfg_cycle)
 +      fail($sformatf("no cfg_irq after the beat of %s", where));
-+    else if (seen < 4 || seen > request_edges + 5)
-+      fail($sformatf("cfg_irq rose %0d cfg_clk edges after the beat of %s, %0.3f ns after an edge; allowed 4 to %0d",
++    else if (seen < 5 || seen > request_edges + 5)
++      fail($sformatf("cfg_irq rose %0d cfg_clk edges after the beat of %s, %0.3f ns after an edge; allowed 5 to %0d",
 +                     seen, where, timed_time - timed_cfg_rise, request_edges + 5));
 +    if (seen < latency_low)
 +      latency_low = seen;
@@ -982,7 +983,7 @@
    endtask
  
    // test sequence
-@@ -1684,7 +2421,13 @@
+@@ -1684,7 +2422,13 @@
        started[s] = 1'b0;
        output_done[s] = 1'b0;
        beats_taken[s] = 0;
