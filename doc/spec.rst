@@ -1048,15 +1048,16 @@ Surviving mutants
 
 Six mutants of the sign-off's draw survive every run, and the draw with seed 7 on the
 revision 1 copy leaves seven, one of them in the first row below. Each was worked
-through against the RTL and tried against the testbench's runs, and none can change a
-port in a run of the testbench, for these reasons:
+through against the RTL, without a proof, and tried against the testbench's runs. None
+but the last can change a port, for these reasons. The last can, and has no test in the
+testbench:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - mutant
-     - why no port can see it
+     - reason
    * - ``wr_active`` reset value stuck at 1, ``wr_active`` stuck at 1 (seed 7), ``take``
        ignoring ``wr_active`` (``tdmap_bank``), ``tone_last`` ignoring the lane phase
        (``tdmap_select``)
@@ -1092,11 +1093,13 @@ port in a run of the testbench, for these reasons:
        FIRST_LATE the input tail keeps the gate open, and only the cycle in which
        ``det_ready`` returns for beat 0 moves, which the interface leaves free
    * - ``test_mode`` stuck at 0 at the ``core_clk`` mux cell (``tdmap_clock_mux``, seed 7)
-     - it shows only in scan mode with ``scan_clk`` running. ``design.json`` gives
-       ``scan_clk`` no period, and sign-off's bench check fails a run that toggles it.
-       A regs task that read ``RU_CFG`` through the bridge with ``test_mode`` 1 and
-       ``core_clk`` stopped caught the mutant and failed that check, so it was taken
-       out. The scan shift simulation of the netlists shifts every chain through the mux
+     - it shows at the ports in scan mode with ``scan_clk`` running, which no run of
+       the testbench drives. ``design.json`` gives ``scan_clk`` no period (its target is
+       10 ns), and sign-off's bench check fails a run that toggles a clock without one.
+       A regs task that read ``RU_CFG`` through the bridge with ``test_mode`` at 1 and
+       ``core_clk`` stopped caught the mutant, and failed that check, so it is not in
+       the testbench. The project's scan shift check drives every chain of the
+       layout netlist through this mux from ``scan_clk``.
 
 Hazard checks made looser by one (``ahead_write`` without its +1, ``ahead_same`` with
 ``>=``) were tried by hand and fail stalls and decstall with wrong beats. Checks made
