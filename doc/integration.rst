@@ -447,7 +447,7 @@ therefore an estimate. The limit of 3% per rail holds for the block alone, from 
 bump sites. The chip's own drop up to those sites adds to it and must fit in what is
 left of the chip's budget.
 
-Two power figures are reported for the release 1.2 database, and they measure different
+Two power figures are reported for each database, and they measure different
 things. Sign-off's ``power_mw`` is the average over the whole workload run of the
 testbench, 21,211 ns from power-on to the end of the idle tail. Most of that run is
 reset, configuration over the register port, the first symbol and idle time, so the
@@ -455,13 +455,13 @@ figure lies far below the sustained load. The power report (``make power-report`
 covers only the busy window of the same test, from the last output beat of the first
 symbol to that of the second-to-last, where symbols follow back to back.
 
-.. list-table:: Power of release 1.2 at TT
+.. list-table:: Power of release 1.3 at TT
    :header-rows: 1
    :widths: 28 36 36
 
    * -
-     - sign-off ``power_mw``, run sr4
-     - power report, run pr5
+     - sign-off ``power_mw``, run sr6
+     - power report, after sign-off in sr6's make run
    * - window
      - whole workload run, 0 to 21,211 ns
      - busy window, 14,433.5 to 17,313.6 ns (about 4,150 cycles)
@@ -472,23 +472,25 @@ symbol to that of the second-to-last, where symbols follow back to back.
      - TT, extracted
      - TT, extracted, and SS for leakage
    * - standard cells, leakage included
-     - 22.60 mW, of which 0.72 mW leakage
-     - 87.85 mW, of which 0.68 mW leakage (4.70 mW at SS)
+     - 22.72 mW, of which 0.72 mW leakage
+     - 88.36 mW, of which 0.68 mW leakage (4.70 mW at SS)
    * - SRAM macros
      - 47.65 mW (18.35 mW from the views, 29.3 mW added)
      - 68.79 mW, from the views alone
    * - total
-     - 70.25 mW
-     - 156.64 mW
+     - 70.37 mW
+     - 157.15 mW
 
-Budget the block from the power report, since it is the block at full load: 87.85 mW
-of standard cells at TT, plus 4.0 mW for the rise of leakage at SS. In the idle window
-of the same simulation the standard cells draw 1.92 mW, which is the idle ratio of
-2.19% that sr4 passed. Both SRAM figures rest on the typical-only views and are
-estimates. The SRAM share should come from the real macros at the busy window's access
-rate, and until then the power report's 68.79 mW (156.64 mW in all) is the figure to
-budget. Sign-off's 70.25 mW is the figure that the goal of release 1.2 (at most
-70.4 mW) judges, and it serves to compare databases, not to budget.
+Release 1.2 read 70.25 mW in sign-off (sr4) and 156.64 mW in the power report (pr5,
+87.85 mW of standard cells). Budget the block from the power report, since it is the
+block at full load: 88.36 mW of standard cells at TT, plus 4.0 mW for the rise of
+leakage at SS. In the idle window of the same simulation the standard cells draw
+1.93 mW, which is the idle ratio of 2.18% that the project check passed after sr6.
+Both SRAM figures rest on the typical-only views and are estimates. The SRAM share
+should come from the real macros at the busy window's access rate, and until then the
+power report's 68.79 mW (157.15 mW in all) is the figure to budget. Sign-off's
+``power_mw`` is the figure that the goals of releases 1.2 (at most 70.4 mW) and 1.3
+(at most 70.6 mW) judge, and it serves to compare databases, not to budget.
 
 Resets
 ------

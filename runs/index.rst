@@ -198,3 +198,13 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations, 0 DRC violations (sp7)
      - 24,810 um2 cells (sp7)
+   * - `Release run of 1.3 <release-runs.rst>`_
+     - sr6, commit 093645c: ``make signoff`` of ``tdmap_rev1`` with ``--release`` from a
+       clean checkout, SIGNOFF PASS (30 checks, record compared with sp7), TRUNK PASS,
+       project checks and the recovery's targets passed; every DEF byte-identical to sp7's
+     - 12.7 (sr6)
+     -
+     - func 8.3 (FF), shift 18.0 (SS), 8.0 (FF), sr6
+     -
+     - 0 router violations, 0 DRC violations (sr6)
+     - 24,810 um2 cells (sr6)

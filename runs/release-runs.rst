@@ -1,5 +1,5 @@
-Release runs of 1.1 to 1.3 (sr1 to sr5, sp7)
-============================================
+Release runs of 1.1 to 1.3 (sr1 to sr7, sp7)
+=============================================
 
 Release run of 1.1 (sr1)
 ------------------------
@@ -485,3 +485,63 @@ The trunk report per region at both corners is ``runs/trunk-rev1.txt`` (TRUNK PA
 The input region gained 8 leaves (2,899) and the ungated branch 3 (385); their latest
 leaves moved by 0.1 ps. The least setup slack of a gate enable fell from 142.8 to
 135.5 ps, in the input region; that path was not traced.
+
+
+Release run of 1.3 (sr6): SIGNOFF PASS with --release
+------------------------------------------------------
+
+``make signoff SIGNOFF_CONFIGS=tdmap_rev1 SIGNOFF_FLAGS="--release -j 8"`` ran in a
+clean checkout of commit 093645c, whose build folder was that of sp7. Make rebuilt the
+patched copy, since the bench patch had changed after sp7 (commit 611de53), and
+nothing else: the synthesis of the copy follows its RTL alone, which had not changed.
+Sign-off took 141 minutes and the run 152 minutes in all, with a mutant draw and the
+bench's runs on 4 more cores beside it for part of the time; make exited 0::
+
+    PASS  frozen       6 of 6 items passed, 960 s
+    PASS  mutants      2 of 2 items passed, 1833 s
+    PASS  lvs          7 of 7 items passed, 2106 s
+    PASS  slack        36 of 36 items passed, 2939 s
+    PASS  power        4 of 4 items passed, 3227 s
+    PASS  gatesim      24 of 24 items passed, 3296 s
+    PASS  ir           2 of 2 items passed, 3984 s
+    PASS  drc          3 of 3 items passed, 4204 s
+    PASS  routing      6 of 6 items passed, 8232 s
+    PASS  sdc          22 of 22 items passed, 8446 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tdmap_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``report.json`` gives verdict PASS, release true and nothing not run. Every other
+check (lock, size, design, bench, structure, placement, coverage, crossings, equiv,
+rtl, grid, electrical, parasitics, corners, macros, exceptions, constrained, clocks)
+passed. The record check compared the main figures with the rows of sp7. After
+sign-off, in the same make run, the trunk report gave TRUNK PASS with the figures of
+``runs/trunk-rev1.txt`` (41,964 leaves, insertion 373.4 / 260.7 ps, skew 42.8 / 40.5 ps),
+the project checks passed (SLVT share 12.5%, 16 of 16 chains shifted at their lengths,
+the cut chain 7 caught, idle ratio 2.18%), the power report passed (157.15 mW at TT
+in the busy window, worst func and shift hold at FF at the chain ends 6.4 ps in the
+flow's extraction), and the recovery's targets passed (standard-cell leakage at SS
+4.7015 mW against 5, 6,220 hold buffers against 7,000).
+
+Every figure equals sp7's: setup func SS / TT / FF +12.7 / +103.6 / +147.8 ps, hold
+func +32.5 / +19.9 / +8.3 ps, shift +18.0 / +17.5 / +8.0 ps, ``power_mw`` 70.37, IR
+drop 0.92%, 0 DRC and router violations, cell area 24,810 um2, and the frozen check's
+1,147 cells added, 0 removed, resized and moved, 1,945 nets rerouted. The DEF files
+after the run (sha256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - DEF sha256
+   * - ``final`` (1.1)
+     - e3f5af4086c559cfb1529ba07d72b9b9cd09d41a12742ca981fb6738b6c89599
+   * - ``trim`` (start of 1.2)
+     - a21188694ce17e84c59c1783d04f485e584884cd4e4a9048f126cd142d7175c2
+   * - ``recover_final`` (1.2, start of 1.3)
+     - 79e0c8f505c2a13be09b52b42426534e99be9efc8142396322a7c29658dbf489
+   * - ``eco_rev1`` (1.3)
+     - 7cdd9a2c074478cec79860ee231bc8ec571dac45288ecd7a9adcc1cadf36b2be
+
+They are those of sr5, sr4 and sp7, so the 1.1 and 1.2 configurations need no new run.
+The GDS that sign-off read has sha256 b2ec1111c4cb5302c02fd821e338271704eaf5c44486face818754f005da230a.
