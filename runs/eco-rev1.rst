@@ -243,8 +243,10 @@ mode, but that task toggles ``scan_clk``, which design.json declares unused, so 
 bench check failed and the task was taken out. The seed-7 draw therefore still misses
 its bar for all modules. The default draw on the same bench passed with the bench and
 coverage in run m1-default (``PASS mutants 2 of 2 items passed``: 28 of 30 in all,
-16 of 20 in control). The bench on the netlists (run m1-gatesim) had not finished
-when this record was written, so the new tasks are not yet checked at gate level.
+16 of 20 in control). The bench on the netlists of the first try (run m1-gatesim) was
+stopped before it ended. On the bench of commit cb32431, with the tightened latency
+bound, run m2-gatesim passed the bench (``PASS bench 17 of 17 items passed``) and the
+synthesized and final netlists (``PASS gatesim 24 of 24 items passed``).
 
 The regs run now times each single clip from the edge that takes its beat to the rise
 of ``cfg_irq``. Over 97 clips, taken 0.12 to 4.89 ns after a ``cfg_clk`` edge, it rose
