@@ -208,3 +208,13 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations, 0 DRC violations (sr6)
      - 24,810 um2 cells (sr6)
+   * - `Release run of 1.3 with the new bench <release-runs.rst>`_
+     - sr7, commit 3bb330e: as sr6, with the bench of commits bb3e674 and cb32431;
+       SIGNOFF PASS (30 checks), every sign-off figure but the RTL simulation time
+       equal to sr6's
+     - 12.7 (sr7)
+     -
+     - func 8.3 (FF), shift 18.0 (SS), 8.0 (FF), sr7
+     -
+     - 0 router violations, 0 DRC violations (sr7)
+     - 24,810 um2 cells (sr7)

@@ -545,3 +545,39 @@ after the run (sha256):
 
 They are those of sr5, sr4 and sp7, so the 1.1 and 1.2 configurations need no new run.
 The GDS that sign-off read has sha256 b2ec1111c4cb5302c02fd821e338271704eaf5c44486face818754f005da230a.
+
+
+Release run of 1.3 with the new bench (sr7): SIGNOFF PASS with --release
+-------------------------------------------------------------------------
+
+After sr6 the revision 1 bench gained three tests and a tighter latency bound (commits
+bb3e674 and cb32431), and the interface's clip latency was corrected (commit 85e07f2).
+None of these touches the RTL or the layout. The same command ran in a clean checkout
+of commit 3bb330e with the same build folder. Make rebuilt the patched copy, for the
+new bench patch, and nothing else::
+
+    PASS  bench        17 of 17 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 437 s
+    PASS  frozen       6 of 6 items passed, 772 s
+    PASS  lvs          7 of 7 items passed, 1571 s
+    PASS  power        4 of 4 items passed, 2404 s
+    PASS  slack        36 of 36 items passed, 2613 s
+    PASS  gatesim      24 of 24 items passed, 2780 s
+    PASS  mutants      2 of 2 items passed, 2965 s
+    PASS  ir           2 of 2 items passed, 3036 s
+    PASS  drc          3 of 3 items passed, 3537 s
+    PASS  routing      6 of 6 items passed, 6670 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tdmap_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``report.json`` gives verdict PASS, release true and nothing not run. Against sr6's
+report, the only input that differs is the patched testbench, and the only figure is
+the RTL simulation time (5.0 s in sr6, 3.8 s in sr7). The default mutant draw caught
+the same share (93.3%, control 80.0%). The DEF files are those listed for sr6.
+
+After sign-off the same make run gave TRUNK PASS with the figures of sr6 (insertion
+373.4 / 260.7 ps, skew 42.8 / 40.5 ps, 41,964 of 41,964 leaves), and the project checks
+(SLVT share 12.5%, 16 of 16 chains shifted, the cut chain 7 caught, idle ratio 2.18%),
+the power report (157.15 mW) and the recovery's targets (4.7015 mW, 6,220 hold
+buffers) passed. The run took 121 minutes with nothing beside it, and make exited 0.
