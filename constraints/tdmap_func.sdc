@@ -81,9 +81,11 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $core_clocks
 set_false_path -hold -from $core_clocks -to [get_clocks cfg_clk]
 
 # resets
-# Both resets assert asynchronously and are released through synchronizers of
-# their own clock. A bound of one period of that clock keeps assertion, and the
-# forced-low det_ready and dec_valid, within a cycle of the pin.
+# Each reset pin passes a plain two-stage synchronizer of its own clock, for
+# assertion as for release; only det_ready and dec_valid (core_rst_n) and
+# cfg_ack and cfg_irq (cfg_rst_n) are gated by the pin itself. A bound of one
+# period of that clock keeps those gated outputs and the synchronizer's first
+# stage within a cycle of the pin.
 set_max_delay 694 -from [get_ports core_rst_n]
 set_max_delay 5000 -from [get_ports cfg_rst_n]
 
