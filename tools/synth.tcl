@@ -47,8 +47,9 @@ link_design
 # the clock muxes and regional gates stay as instantiated
 set_dont_touch [get_cells {u_clocks.u_mux_*.u_cell u_clocks.u_cg_*.u_cell}]
 
-# The reset synchronizers keep their test_mode bypass as a mux of its own, so
-# that case analysis on test_mode cuts the raw reset from the core logic.
+# The reset synchronizers stay as instantiated, two plain flops each with no
+# bypass, so that their stages keep their names for the scan step and the
+# crossing check.
 set_dont_touch [get_cells {u_core_rst u_cfg_rst}]
 read_sdc -read_dir /opt/signoff $sdc
 
