@@ -31,14 +31,14 @@ sdc = ["constraints/tdmap_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop but the reset synchronizers and first synchronizer stages for its scan twin and chains them, each chain output passes an AND with test_mode, and the test enable of every clock gate that synthesis inferred, tied low in the synthesized netlist, is joined to scan_en"
+reason = "the layout flow swaps every flop but the first stage of each synchronizer, the two reset synchronizers' included, for its scan twin and chains them, each chain output passes an AND with test_mode, and the test enable of every clock gate that synthesis inferred, tied low in the synthesized netlist, is joined to scan_en"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its own clock"
+reason = "each reset pin passes a plain two-stage synchronizer of its own clock, for assertion as for release; only det_ready and dec_valid (core_rst_n) and cfg_ack and cfg_irq (cfg_rst_n) are gated by the pin itself"
 
 [[crossing]]
 scheme = "other"
