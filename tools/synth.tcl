@@ -24,7 +24,7 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 # cells kept out of mapping
 # Flops without a scan twin (DFFHQx4, DFFLQx4) are barred so that every
 # register can later become an SDFH, and flops other than LVT would slow the
-# clock-to-output. The LVT set/reset flop stays for the reset synchronizers.
+# clock-to-output. The RTL has no asynchronous set or reset.
 # Scan flops are only instantiated, and ICGx1 in RVT is the one gate that
 # clock gating may infer.
 set_dont_use {
