@@ -13,13 +13,15 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: rev1-src rev1-synth eco-rev1 all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line ci-flow check early picture ci signoff clean FORCE
+.PHONY: rev1-src rev1-synth eco-rev1 rev2-src rev2-synth eco-rev2 all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line route-check ir-offset ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
 # stage holds one hash over its inputs and its command, and is rewritten only
 # when that hash changes, so dates alone never cause a rebuild. A stamp waits
-# for the stage before, so that it never hashes a DEF that is not yet written.
+# for the stage before, so that it never hashes a DEF that is not yet written,
+# and a stage needs the one before it only as an order-only prerequisite, so
+# that a stage redone with the same result redoes nothing after it.
 define stage_hash
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -43,7 +45,7 @@ FLOORPLAN_INPUTS := $(FLOW_BUILD)/synth/tdmap.v $(FUNC_SDC) $(FLOW_LIBRARY) flow
 $(STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/synth/tdmap.v
 	$(call stage_hash,$(FLOORPLAN_INPUTS),$(LAYOUT_STAMP))
 
-$(FLOW_BUILD)/floorplan/tdmap.odb: $(STAMPS)/floorplan.sha $(FLOW_BUILD)/synth/tdmap.v
+$(FLOW_BUILD)/floorplan/tdmap.odb: $(STAMPS)/floorplan.sha | $(FLOW_BUILD)/synth/tdmap.v
 	@mkdir -p $(@D)
 	$(LAYOUT) $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -30 $(@D)/floorplan.log; exit 1; }
 
@@ -54,7 +56,7 @@ PDN_INPUTS := $(FLOW_BUILD)/floorplan/tdmap.def $(FLOW_LIBRARY) flow/pdn.tcl
 $(STAMPS)/pdn.sha: FORCE $(FLOW_BUILD)/floorplan/tdmap.odb
 	$(call stage_hash,$(PDN_INPUTS),$(LAYOUT_STAMP))
 
-$(FLOW_BUILD)/pdn/tdmap.odb: $(STAMPS)/pdn.sha $(FLOW_BUILD)/floorplan/tdmap.odb
+$(FLOW_BUILD)/pdn/tdmap.odb: $(STAMPS)/pdn.sha | $(FLOW_BUILD)/floorplan/tdmap.odb
 	@mkdir -p $(@D)
 	$(LAYOUT) $(@D)/pdn.log flow/pdn.tcl > /dev/null || { tail -30 $(@D)/pdn.log; exit 1; }
 
@@ -65,7 +67,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/pdn/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/pla
 $(STAMPS)/place.sha: FORCE $(FLOW_BUILD)/pdn/tdmap.odb
 	$(call stage_hash,$(PLACE_INPUTS),$(LAYOUT_STAMP))
 
-$(FLOW_BUILD)/place/tdmap.odb: $(STAMPS)/place.sha $(FLOW_BUILD)/pdn/tdmap.odb
+$(FLOW_BUILD)/place/tdmap.odb: $(STAMPS)/place.sha | $(FLOW_BUILD)/pdn/tdmap.odb
 	@mkdir -p $(@D)
 	$(LAYOUT) $(@D)/place.log flow/place.tcl > /dev/null || { tail -30 $(@D)/place.log; exit 1; }
 
@@ -76,7 +78,7 @@ CTS_INPUTS := $(FLOW_BUILD)/place/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) constraints
 $(STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/place/tdmap.odb
 	$(call stage_hash,$(CTS_INPUTS),$(LAYOUT_STAMP))
 
-$(FLOW_BUILD)/cts/tdmap.odb: $(STAMPS)/cts.sha $(FLOW_BUILD)/place/tdmap.odb
+$(FLOW_BUILD)/cts/tdmap.odb: $(STAMPS)/cts.sha | $(FLOW_BUILD)/place/tdmap.odb
 	@mkdir -p $(@D)
 	$(LAYOUT) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -30 $(@D)/cts.log; exit 1; }
 
@@ -89,7 +91,7 @@ $(1)_INPUTS := $(FLOW_BUILD)/$(2)/tdmap.def $(FUNC_SDC) $(FLOW_LIBRARY) flow/$(1
 $(STAMPS)/$(1).sha: FORCE $(FLOW_BUILD)/$(2)/tdmap.odb
 	$$(call stage_hash,$$($(1)_INPUTS),$(LAYOUT_STAMP))
 
-$(FLOW_BUILD)/$(1)/tdmap.odb: $(STAMPS)/$(1).sha $(FLOW_BUILD)/$(2)/tdmap.odb
+$(FLOW_BUILD)/$(1)/tdmap.odb: $(STAMPS)/$(1).sha | $(FLOW_BUILD)/$(2)/tdmap.odb
 	@mkdir -p $$(@D)
 	$(LAYOUT) $$(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $$(@D)/$(1).log; exit 1; }
 endef
@@ -115,7 +117,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 .PRECIOUS: $(STAMPS)/gds_%.sha
 $(STAMPS)/gds_%.sha: FORCE $(FLOW_BUILD)/%/tdmap.odb
 	$(call stage_hash,$(FLOW_BUILD)/$*/tdmap.def scripts/merge_gds.py,gds merge)
-$(FLOW_BUILD)/%/tdmap.gds: $(STAMPS)/gds_%.sha $(FLOW_BUILD)/%/tdmap.odb
+$(FLOW_BUILD)/%/tdmap.gds: $(STAMPS)/gds_%.sha | $(FLOW_BUILD)/%/tdmap.odb
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$*/tdmap.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/$*/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$*/gds.log; exit 1; }
@@ -134,7 +136,7 @@ $(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 
 # The timing models are written from a copy of the functional constraints
 # without set_driving_cell, which would add the input driver's delay to every arc.
-$(FLOW_BUILD)/views/tdmap.sha256: $(STAMPS)/views.sha $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
+$(FLOW_BUILD)/views/tdmap.sha256: $(STAMPS)/views.sha | $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(@D)/model.sdc
@@ -165,7 +167,7 @@ RECOVER_INPUTS := $(FLOW_BUILD)/recover_vt/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) $(
 $(STAMPS)/recover.sha: FORCE $(FLOW_BUILD)/recover_vt/tdmap.odb
 	$(call stage_hash,$(RECOVER_INPUTS),$(LAYOUT_STAMP))
 
-$(FLOW_BUILD)/recover/tdmap.odb: $(STAMPS)/recover.sha $(FLOW_BUILD)/recover_vt/tdmap.odb
+$(FLOW_BUILD)/recover/tdmap.odb: $(STAMPS)/recover.sha | $(FLOW_BUILD)/recover_vt/tdmap.odb
 	@mkdir -p $(@D)
 	$(LAYOUT) $(@D)/recover_scan.log flow/recover_scan.tcl > /dev/null || { tail -30 $(@D)/recover_scan.log; exit 1; }
 	$(LAYOUT) $(@D)/recover.log flow/recover.tcl > /dev/null || { tail -30 $(@D)/recover.log; exit 1; }
@@ -184,54 +186,78 @@ recover-targets:
 	python3 scripts/recover_targets.py build/checks/$(TARGETS_STAGE)/power_report.txt \
 		--leakage-ss-mw $(RECOVER_LEAKAGE_SS_MW) --hold-buffers $(RECOVER_HOLD_BUFFERS)
 
-# release 1.3: the change's RTL, model and bench, as patches in eco/ applied
-# to a copy of the released sources, and its synthesis with the base's settings
+# functional changes: each revision's RTL, model and bench as patches applied
+# to a copy of the released sources, synthesized with the base's script and
+# settings, and laid out as an ECO on the routed database of the release
+# before it. Revision 1 (release 1.3) takes eco/*.patch, revision 2 (release
+# 1.4) eco/rev2/*.patch on top of those.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-REV1_SRC := $(FLOW_BUILD)/rev1/src
-REV1_RTL := $(addprefix $(REV1_SRC)/,$(RTL))
-REV1_SRC_INPUTS := $(ECO_PATCHES) $(RTL) tb/tdmap_tb.sv model/tdmap_model.py design.json scripts/eco_copy.py
-$(STAMPS)/rev1_src.sha: FORCE
-	$(call stage_hash,$(REV1_SRC_INPUTS),patched copy)
-
-$(REV1_SRC)/design.json: $(STAMPS)/rev1_src.sha
-	python3 scripts/eco_copy.py --out $(REV1_SRC) $(ECO_PATCHES)
-
-rev1-src: $(REV1_SRC)/design.json
-
-# the copy is rewritten whenever a patch changes, the bench's too, and the
-# synthesis follows the content of its RTL only
-$(STAMPS)/rev1_synth.sha: FORCE | $(REV1_SRC)/design.json
-	$(call stage_hash,$(REV1_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json,$(SYNTH_STAMP))
-
-$(FLOW_BUILD)/rev1/synth/tdmap.v: $(STAMPS)/rev1_synth.sha | $(REV1_SRC)/design.json
-	@mkdir -p $(@D)/stages
-	$(SYNTH) $(@D) $(FUNC_SDC) $(REV1_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	python3 scripts/count_cells.py $@ > $(@D)/counts.txt
-
-rev1-synth: $(FLOW_BUILD)/rev1/synth/tdmap.v
-
-# the functional ECO on the routed release 1.2 database: the registers whose
-# input logic differs between the two netlists and the gates behind them,
-# added in free sites (edit), routed and repaired, then shift hold and fill
+REV2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/rev2/*.patch))
+ECO_SOURCES := $(RTL) tb/tdmap_tb.sv model/tdmap_model.py design.json scripts/eco_copy.py
+ECO_LIBRARY := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_shift.tcl flow/eco_fill.tcl
 # The layout tool's own settings for the ECO's repair stand in tools/.
 export LAYOUT_ECO_SETTINGS := tools/layout_eco.tcl
-ECO_CHANGES := $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
-ECO_DIFF_INPUTS := $(FLOW_BUILD)/rev1/synth/tdmap.v $(FLOW_BUILD)/synth/tdmap.v scripts/eco_diff.py
-$(STAMPS)/eco_diff.sha: FORCE $(FLOW_BUILD)/rev1/synth/tdmap.v $(FLOW_BUILD)/synth/tdmap.v
-	$(call stage_hash,$(ECO_DIFF_INPUTS),netlist difference)
 
-$(ECO_CHANGES): $(STAMPS)/eco_diff.sha
-	@mkdir -p $(@D)
-	python3 scripts/eco_diff.py --base $(FLOW_BUILD)/synth/tdmap.v --changed $(FLOW_BUILD)/rev1/synth/tdmap.v \
-		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $(@D)/changes.json > $(@D)/changes.log \
-		|| { tail -20 $(@D)/changes.log; exit 1; }
+# eco_copy REVISION PATCHES: the patched copy and its synthesis
+# The copy is rewritten whenever a patch changes, the bench's too, and the
+# synthesis follows the content of its RTL only.
+define eco_copy
+$(1)_SRC := $(FLOW_BUILD)/$(1)/src
+$(1)_RTL := $$(addprefix $$($(1)_SRC)/,$(RTL))
+$(STAMPS)/$(1)_src.sha: FORCE
+	$$(call stage_hash,$(2) $(ECO_SOURCES),patched copy)
 
-$(eval $(call layout_stage,eco_rev1_edit,recover_final,$(ECO_CHANGES) $(FLOW_BUILD)/cts/scan_chains.txt))
-$(FLOW_BUILD)/eco_rev1_edit/tdmap.odb: $(ECO_CHANGES)
-$(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(ECO_CHANGES) $(LAYOUT_ECO_SETTINGS)))
-$(eval $(call layout_stage,eco_rev1_shift,eco_rev1_route,$(SHIFT_SDC)))
-$(eval $(call layout_stage,eco_rev1,eco_rev1_shift,))
+$$($(1)_SRC)/design.json: $(STAMPS)/$(1)_src.sha
+	python3 scripts/eco_copy.py --out $$($(1)_SRC) $(2)
+
+$(1)-src: $$($(1)_SRC)/design.json
+
+$(STAMPS)/$(1)_synth.sha: FORCE | $$($(1)_SRC)/design.json
+	$$(call stage_hash,$$($(1)_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json,$(SYNTH_STAMP))
+
+$(FLOW_BUILD)/$(1)/synth/tdmap.v: $(STAMPS)/$(1)_synth.sha | $$($(1)_SRC)/design.json
+	@mkdir -p $$(@D)/stages
+	$(SYNTH) $$(@D) $(FUNC_SDC) $$($(1)_RTL) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $$@ > $$(@D)/counts.txt
+
+$(1)-synth: $(FLOW_BUILD)/$(1)/synth/tdmap.v
+endef
+
+# eco_diff REVISION BASE_NETLIST: the registers whose input logic differs
+# between the two netlists and the gates behind them
+define eco_diff
+$(STAMPS)/eco_$(1)_diff.sha: FORCE $(FLOW_BUILD)/$(1)/synth/tdmap.v $(2)
+	$$(call stage_hash,$(FLOW_BUILD)/$(1)/synth/tdmap.v $(2) scripts/eco_diff.py,netlist difference eco_$(1))
+
+$(FLOW_BUILD)/eco_$(1)_edit/changes.tcl: $(STAMPS)/eco_$(1)_diff.sha
+	@mkdir -p $$(@D)
+	python3 scripts/eco_diff.py --base $(2) --changed $(FLOW_BUILD)/$(1)/synth/tdmap.v --prefix eco_$(1) \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $$(@D)/changes.json > $$(@D)/changes.log \
+		|| { tail -20 $$(@D)/changes.log; exit 1; }
+endef
+
+$(eval $(call eco_copy,rev1,$(ECO_PATCHES)))
+$(eval $(call eco_copy,rev2,$(REV2_PATCHES)))
+$(eval $(call eco_diff,rev1,$(FLOW_BUILD)/synth/tdmap.v))
+$(eval $(call eco_diff,rev2,$(FLOW_BUILD)/rev1/synth/tdmap.v))
+
+# The ECO's stages: the registers and gates of the difference added in free
+# sites with every standing cell in place (edit), the touched nets routed and
+# the new logic repaired (route), shift hold (shift), then fill. Revision 1
+# starts at the routed release 1.2 database, revision 2 at release 1.3's.
+$(eval $(call layout_stage,eco_rev1_edit,recover_final,$(FLOW_BUILD)/eco_rev1_edit/changes.tcl $(FLOW_BUILD)/cts/scan_chains.txt $(ECO_LIBRARY)))
+$(FLOW_BUILD)/eco_rev1_edit/tdmap.odb: | $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
+$(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(FLOW_BUILD)/eco_rev1_edit/changes.tcl $(LAYOUT_ECO_SETTINGS) $(ECO_LIBRARY)))
+$(eval $(call layout_stage,eco_rev1_shift,eco_rev1_route,$(SHIFT_SDC) $(ECO_LIBRARY)))
+$(eval $(call layout_stage,eco_rev1,eco_rev1_shift,$(ECO_LIBRARY)))
 eco-rev1: $(FLOW_BUILD)/eco_rev1/tdmap.odb
+
+$(eval $(call layout_stage,eco_rev2_edit,eco_rev1,$(FLOW_BUILD)/eco_rev2_edit/changes.tcl $(FLOW_BUILD)/eco_rev1/scan_chains.txt $(ECO_LIBRARY)))
+$(FLOW_BUILD)/eco_rev2_edit/tdmap.odb: | $(FLOW_BUILD)/eco_rev2_edit/changes.tcl
+$(eval $(call layout_stage,eco_rev2_route,eco_rev2_edit,$(FLOW_BUILD)/eco_rev2_edit/changes.tcl $(LAYOUT_ECO_SETTINGS) $(ECO_LIBRARY)))
+$(eval $(call layout_stage,eco_rev2_shift,eco_rev2_route,$(SHIFT_SDC) $(ECO_LIBRARY)))
+$(eval $(call layout_stage,eco_rev2,eco_rev2_shift,$(ECO_LIBRARY)))
+eco-rev2: $(FLOW_BUILD)/eco_rev2/tdmap.odb
 
 # gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
 TRUNK_STAGE ?= route
@@ -248,10 +274,17 @@ trunk-line: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 		> $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt || { tail -20 $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.log; exit 1; }
 	grep -c "^trunk cell" $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt
 
+# the flow's own check of a routed stage, both modes
+ROUTE_CHECK_STAGE ?= trim
+route-check: $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE)/tdmap.odb
+	CHECK_STAGE=$(ROUTE_CHECK_STAGE) $(LAYOUT) $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE)/shift_checks.log flow/shift_checks.tcl \
+		> /dev/null || { tail -30 $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE)/shift_checks.log; exit 1; }
+	python3 scripts/check_route.py $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE) signoff/pending
+
 # the flow of every landing: through detailed routing and the trim of the
 # tree delays, then the flow's own check of the trimmed database
 ci-flow: $(FLOW_BUILD)/trim/tdmap.odb
-	python3 scripts/check_route.py $(FLOW_BUILD)/trim signoff/pending
+	$(MAKE) route-check ROUTE_CHECK_STAGE=trim
 
 # the DEF of each stage is written beside its database
 $(FLOW_BUILD)/%/tdmap.def: $(FLOW_BUILD)/%/tdmap.odb ;
@@ -262,6 +295,18 @@ check: $(FLOW_BUILD)/place/tdmap.odb
 
 early: $(FLOW_BUILD)/place/tdmap.odb
 	signoff run signoff/tdmap.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place/tdmap.def --out $(FLOW_BUILD)/early
+
+# static IR drop with every bump half an M8 strap pitch off its crossing, by
+# sign-off's power and ir checks on a release's database
+IR_CONFIG ?= tdmap_rev2
+IR_STAGE ?= eco_rev2
+IR_OUT := $(FLOW_BUILD)/ir_offset
+ir-offset: $(FLOW_BUILD)/$(IR_STAGE)/tdmap.odb
+	mkdir -p $(IR_OUT)
+	python3 scripts/bump_sites.py --offset $(FLOW_BUILD)/$(IR_STAGE)/tdmap.def > $(IR_OUT)/sources.toml
+	python3 scripts/ir_offset_config.py signoff/$(IR_CONFIG).toml signoff/tdmap.design.toml \
+		$(IR_OUT)/sources.toml $(IR_OUT)/$(IR_CONFIG)_ir_offset.toml
+	signoff run $(IR_OUT)/$(IR_CONFIG)_ir_offset.toml -D build=$(FLOW_BUILD) --only power,ir -j 4 --out $(IR_OUT)/run
 
 # layout picture: macros, pins, cells by clock region and the clock trunk
 PICTURE_STAGE ?= eco_rev1

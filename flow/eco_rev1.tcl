@@ -1,20 +1,2 @@
-set timing_corners {slow fast}
-source [file join [file dirname [info script]] setup.tcl]
-open_stage eco_rev1_shift
-set ::clock_tree_built 1
-
-# The kit has no antenna rules, so this check is expected to be empty.
-check_antennas -report_file $build/eco_rev1/antenna.rpt
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-read_constraints
-set_propagated_clock [all_clocks]
-report_stage eco_rev1
-write_route_checks eco_rev1
-save_stage eco_rev1
-file copy -force $build/eco_rev1_edit/scan_chains.txt $build/eco_rev1/scan_chains.txt
+set eco eco_rev1
+source [file join [file dirname [info script]] eco_fill.tcl]

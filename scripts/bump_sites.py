@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Bump sites of the chip grid over the block: the [power] sources for sign-off, from the die and the M9 straps in a DEF."""
+"""Bump sites of the chip grid over the block: the [power] sources for sign-off, from the die and the M9 straps in a DEF.
+
+With --offset, each bump moves along its M9 strap by half its rail's M8 strap
+pitch, midway between two M8 straps of its rail, the worst place that a chip
+could give it on the same grid of sites.
+"""
+import argparse
 import re
 import sys
 
@@ -18,7 +24,7 @@ def straps(text, net, layer="M9"):
     return sorted(set(found))
 
 
-def main(path):
+def main(path, offset):
     text = open(path).read()
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     if not die:
@@ -48,6 +54,9 @@ def main(path):
             y = (height / 2 + (PITCH / 2 if index % 2 else 0)) % PITCH
             while y < height:
                 row = min(rows, key=lambda strap: abs(strap - y))
+                if offset:
+                    half_pitch = min(b - a for a, b in zip(rows, rows[1:])) / 2
+                    row = row + half_pitch if row + half_pitch <= high else row - half_pitch
                 if low <= row <= high:
                     sites.append(f'["M9", {x:.3f}, {row:.3f}]')
                 y += PITCH
@@ -57,4 +66,8 @@ def main(path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--offset", action="store_true", help="bumps half an M8 strap pitch off their crossings")
+    args = parser.parse_args()
+    main(args.def_file, args.offset)

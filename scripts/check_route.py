@@ -14,15 +14,21 @@ def pending_keys(path):
     return keys
 
 
+def read_figures(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        name, value = line.split()
+        figures[name] = float(value)
+    return figures
+
+
 def main(stage, pending_path="signoff/pending"):
     stage = pathlib.Path(stage)
     pending = pending_keys(pathlib.Path(pending_path))
     failures = []
 
-    figures = {}
-    for line in (stage / "checks.txt").read_text().splitlines():
-        name, value = line.split()
-        figures[name] = float(value)
+    figures = read_figures(stage / "checks.txt")
+    shift_figures = read_figures(stage / "checks_shift.txt")
     needed = ["unrouted_nets", "unconnected_supply_pins", "misplaced_macros", "wiring_faults",
               "setup_slack_slow", "hold_slack_slow", "setup_slack_fast", "hold_slack_fast"]
     for name in needed:
@@ -32,12 +38,17 @@ def main(stage, pending_path="signoff/pending"):
         if figures.get(name, 0) > 0:
             failures.append(f"{name}: {figures[name]:.0f}")
 
-    # negative slack stands only where signoff/pending lists it
-    for kind in ["setup", "hold"]:
-        for corner in ["slow", "fast"]:
-            slack = figures.get(f"{kind}_slack_{corner}", 0.0)
-            if slack < 0 and f"tdmap:slack:{kind}/func/{corner}" not in pending:
-                failures.append(f"{kind} slack at {corner}: {slack:.1f} ps, not in {pending_path}")
+    # negative slack of either mode stands only where signoff/pending lists it
+    for mode, values in [("func", figures), ("shift", shift_figures)]:
+        for kind in ["setup", "hold"]:
+            for corner in ["slow", "fast"]:
+                name = f"{kind}_slack_{corner}"
+                if name not in values:
+                    if mode == "shift":
+                        failures.append(f"{name}: missing from checks_shift.txt")
+                    continue
+                if values[name] < 0 and f"tdmap:slack:{kind}/{mode}/{corner}" not in pending:
+                    failures.append(f"{mode} {kind} slack at {corner}: {values[name]:.1f} ps, not in {pending_path}")
 
     # unconstrained endpoints and constraints that match nothing
     setup_text = (stage / "check_setup.txt").read_text()
@@ -45,6 +56,7 @@ def main(stage, pending_path="signoff/pending"):
     if unconstrained and int(unconstrained.group(1)) > 0:
         failures.append(f"{unconstrained.group(1)} unconstrained endpoints")
     log = (stage / f"{stage.name}.log").read_text(errors="replace")
+    log += (stage / "shift_checks.log").read_text(errors="replace")
     for line in log.splitlines():
         if re.search(r"STA-\d+\].*(matches nothing|not found|no (ports|pins|cells|nets|clocks) match)", line):
             failures.append(f"constraint matches nothing: {line.strip()}")

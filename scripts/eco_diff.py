@@ -538,6 +538,7 @@ def main():
     parser.add_argument("--changed", required=True)
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="eco_rev1", help="name prefix of the new gates and nets")
     args = parser.parse_args()
 
     masters = set()
@@ -613,7 +614,7 @@ def main():
             owner, pin = leaf.split("/")
             full = base_registers.get(owner) or changed_registers[owner]
             return {"pin": [full, pin], "new": owner not in base_registers}
-        return {"net": "eco_rev1_net" + net.strip("_")}
+        return {"net": args.prefix + "_net" + net.strip("_")}
 
     gate_list = []
     position = {name: index for index, name in enumerate(changed.order())}
@@ -623,10 +624,10 @@ def main():
         connections = {}
         for pin, bits in pins.items():
             if cell["pins"][pin]["direction"] == "output":
-                connections[pin] = {"net": "eco_rev1_net" + bits[0].strip("_")}
+                connections[pin] = {"net": args.prefix + "_net" + bits[0].strip("_")}
             else:
                 connections[pin] = reference(bits[0])
-        gate_list.append({"name": f"eco_rev1_g{index}", "source": name, "master": master, "pins": connections})
+        gate_list.append({"name": f"{args.prefix}_g{index}", "source": name, "master": master, "pins": connections})
 
     sinks = []
     for key in changed_sinks:
@@ -661,7 +662,7 @@ def main():
             if pin == clock_pin[0]:
                 continue
             if cell["pins"][pin]["direction"] == "output":
-                connections[pin] = {"net": "eco_rev1_reg" + re.sub(r"\W", "_", owner)}
+                connections[pin] = {"net": args.prefix + "_reg" + re.sub(r"\W", "_", owner)}
             else:
                 connections[pin] = reference(bits[0])
         if not same_clock:
