@@ -122,14 +122,15 @@ $(FLOW_BUILD)/%/tdmap.gds: $(STAMPS)/gds_%.sha | $(FLOW_BUILD)/%/tdmap.odb
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r scripts/merge_gds.py > $(FLOW_BUILD)/$*/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$*/gds.log; exit 1; }
 
-gds: $(FLOW_BUILD)/final/tdmap.gds $(FLOW_BUILD)/recover_final/tdmap.gds $(FLOW_BUILD)/eco_rev1/tdmap.gds
+gds: $(FLOW_BUILD)/final/tdmap.gds $(FLOW_BUILD)/recover_final/tdmap.gds $(FLOW_BUILD)/eco_rev1/tdmap.gds \
+	$(FLOW_BUILD)/eco_rev2/tdmap.gds
 
-# hand-off views of the ECO's database (release 1.3), one session for each
-# corner
+# hand-off views of the last ECO's database (release 1.4), one session for
+# each corner
 VIEW_CORNERS := slow fast typical
 VIEW_FILES := tdmap.lef tdmap.v tdmap_func.sdc tdmap_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),tdmap_$(corner).spef tdmap_$(corner).lib)
-VIEW_STAGE := eco_rev1
+VIEW_STAGE := eco_rev2
 VIEWS_INPUTS := $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
 $(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_STAMP))
@@ -246,14 +247,14 @@ $(eval $(call eco_diff,rev2,$(FLOW_BUILD)/rev1/synth/tdmap.v))
 # the new logic repaired (route), shift hold (shift), then fill. Revision 1
 # starts at the routed release 1.2 database, revision 2 at release 1.3's.
 $(eval $(call layout_stage,eco_rev1_edit,recover_final,$(FLOW_BUILD)/eco_rev1_edit/changes.tcl $(FLOW_BUILD)/cts/scan_chains.txt $(ECO_LIBRARY)))
-$(FLOW_BUILD)/eco_rev1_edit/tdmap.odb: | $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
+$(STAMPS)/eco_rev1_edit.sha: $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
 $(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(FLOW_BUILD)/eco_rev1_edit/changes.tcl $(LAYOUT_ECO_SETTINGS) $(ECO_LIBRARY)))
 $(eval $(call layout_stage,eco_rev1_shift,eco_rev1_route,$(SHIFT_SDC) $(ECO_LIBRARY)))
 $(eval $(call layout_stage,eco_rev1,eco_rev1_shift,$(ECO_LIBRARY)))
 eco-rev1: $(FLOW_BUILD)/eco_rev1/tdmap.odb
 
 $(eval $(call layout_stage,eco_rev2_edit,eco_rev1,$(FLOW_BUILD)/eco_rev2_edit/changes.tcl $(FLOW_BUILD)/eco_rev1/scan_chains.txt $(ECO_LIBRARY)))
-$(FLOW_BUILD)/eco_rev2_edit/tdmap.odb: | $(FLOW_BUILD)/eco_rev2_edit/changes.tcl
+$(STAMPS)/eco_rev2_edit.sha: $(FLOW_BUILD)/eco_rev2_edit/changes.tcl
 $(eval $(call layout_stage,eco_rev2_route,eco_rev2_edit,$(FLOW_BUILD)/eco_rev2_edit/changes.tcl $(LAYOUT_ECO_SETTINGS) $(ECO_LIBRARY)))
 $(eval $(call layout_stage,eco_rev2_shift,eco_rev2_route,$(SHIFT_SDC) $(ECO_LIBRARY)))
 $(eval $(call layout_stage,eco_rev2,eco_rev2_shift,$(ECO_LIBRARY)))
@@ -261,7 +262,7 @@ eco-rev2: $(FLOW_BUILD)/eco_rev2/tdmap.odb
 
 # gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
 TRUNK_STAGE ?= route
-TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final eco_rev1,$(TRUNK_STAGE)),extract,placement)
+TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final eco_rev1 eco_rev2,$(TRUNK_STAGE)),extract,placement)
 trunk: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 	TRUNK_STAGE=$(TRUNK_STAGE) TRUNK_PARASITICS=$(TRUNK_PARASITICS) \
 		$(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.log scripts/trunk_report.tcl > /dev/null \
@@ -275,11 +276,13 @@ trunk-line: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 	grep -c "^trunk cell" $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk_line.rpt
 
 # the flow's own check of a routed stage, both modes
+# (an ECO's router check is that of its route stage)
 ROUTE_CHECK_STAGE ?= trim
+ROUTE_CHECK_DRC ?= $(FLOW_BUILD)/$(if $(filter eco_rev%,$(ROUTE_CHECK_STAGE)),$(ROUTE_CHECK_STAGE)_route,$(ROUTE_CHECK_STAGE))/drc_check.rpt
 route-check: $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE)/tdmap.odb
 	CHECK_STAGE=$(ROUTE_CHECK_STAGE) $(LAYOUT) $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE)/shift_checks.log flow/shift_checks.tcl \
 		> /dev/null || { tail -30 $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE)/shift_checks.log; exit 1; }
-	python3 scripts/check_route.py $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE) signoff/pending
+	python3 scripts/check_route.py $(FLOW_BUILD)/$(ROUTE_CHECK_STAGE) signoff/pending $(ROUTE_CHECK_DRC)
 
 # the flow of every landing: through detailed routing and the trim of the
 # tree delays, then the flow's own check of the trimmed database
@@ -309,7 +312,7 @@ ir-offset: $(FLOW_BUILD)/$(IR_STAGE)/tdmap.odb
 	signoff run $(IR_OUT)/$(IR_CONFIG)_ir_offset.toml -D build=$(FLOW_BUILD) --only power,ir -j 4 --out $(IR_OUT)/run
 
 # layout picture: macros, pins, cells by clock region and the clock trunk
-PICTURE_STAGE ?= eco_rev1
+PICTURE_STAGE ?= eco_rev2
 PICTURE_WIDTH ?= 480
 PICTURE_PNG ?= runs/tdmap_layout.png
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
@@ -322,11 +325,11 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off from this checkout: release 1.1's layout, its power
-# recovery (1.2) and the functional ECO (1.3), each with its trunk report and
-# the project's own checks, and the recovery's targets for 1.2 and 1.3
+# recovery (1.2) and the functional ECOs (1.3 and 1.4), each with its trunk
+# report and the project's own checks, and the recovery's targets from 1.2 on
 # Every part runs, and the target fails when any of them fails.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-SIGNOFF_CONFIGS ?= tdmap tdmap_power tdmap_rev1
+SIGNOFF_CONFIGS ?= tdmap tdmap_power tdmap_rev1 tdmap_rev2
 signoff: gds views
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

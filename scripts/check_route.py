@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge a routed stage: python3 scripts/check_route.py STAGE_DIR [PENDING]."""
+"""Judge a routed stage: python3 scripts/check_route.py STAGE_DIR [PENDING [DRC_REPORT]]."""
 import pathlib
 import re
 import sys
@@ -22,7 +22,7 @@ def read_figures(path):
     return figures
 
 
-def main(stage, pending_path="signoff/pending"):
+def main(stage, pending_path="signoff/pending", drc_path=None):
     stage = pathlib.Path(stage)
     pending = pending_keys(pathlib.Path(pending_path))
     failures = []
@@ -62,9 +62,9 @@ def main(stage, pending_path="signoff/pending"):
             failures.append(f"constraint matches nothing: {line.strip()}")
 
     # router DRC
-    drc = stage / "drc_check.rpt"
+    drc = pathlib.Path(drc_path) if drc_path else stage / "drc_check.rpt"
     if not drc.exists():
-        failures.append("drc_check.rpt missing")
+        failures.append(f"{drc} missing")
     else:
         markers = len(re.findall(r"violation type", drc.read_text(), re.I))
         if markers and "tdmap:routing:router_violations" not in pending:
