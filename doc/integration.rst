@@ -495,9 +495,10 @@ power report's 68.79 mW (157.15 mW in all) is the figure to budget. Sign-off's
 Resets
 ------
 
-Both resets are active low. Each is asserted asynchronously and released through a
-two-stage synchronizer of its own clock. The minimum lengths and the behaviour at the
-pins are specified in "Interface", sections Pins and Resets:
+Both resets are active low. Each passes a two-stage synchronizer of its own clock, for
+assertion as for release, so its clock must run while it is held. Only ``det_ready`` and
+``dec_valid`` (``cfg_ack`` and ``cfg_irq``) follow the pin at once. The minimum lengths
+and the behaviour at the pins are specified in "Interface", sections Pins and Resets:
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +512,8 @@ pins are specified in "Interface", sections Pins and Resets:
      - 8 rising edges of ``core_clk`` and 3 rising edges of ``cfg_clk``
      - ``det_ready`` and ``dec_valid`` fall with the pin, ``dec_first``, ``dec_last``
        and ``dec_half`` at the second rising ``core_clk`` edge, ``dec_data`` at the
-       third
+       third, or by the fourth when the block starts from an unknown state (power-up,
+       after scan shift)
      - an access to a core register waits and completes after release, and
        ``ERROR.CORE_RESET`` is set
    * - ``cfg_rst_n``
@@ -523,8 +525,9 @@ pins are specified in "Interface", sections Pins and Resets:
 At power-on both resets are asserted together, and both clocks must run while each is
 held for its minimum length. The port of a domain in reset takes no transfer. The first
 access may come in the first cycle after release. The mask contents survive both
-resets. After the two resets overlap, ``ERROR.CORE_RESET`` may read 0 or 1, so
-software clears ``ERROR`` after a reset.
+resets. Software clears ``ERROR`` after a reset, because ``ERROR.CORE_RESET`` can be
+lost when ``cfg_rst_n`` falls shortly before the release of ``core_rst_n`` ("Interface",
+Resets).
 
 Scan
 ----

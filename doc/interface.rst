@@ -151,13 +151,23 @@ Pins
      - level interrupt, ``ERROR`` and ``IRQ_ENABLE`` not zero
 
 Both handshake ports transfer a beat on every rising ``core_clk`` edge at which valid
-and ready are both 1. ``det_data`` and ``det_first`` are sampled only with
-``det_valid``. The block drives ``dec_data`` and the three sideband bits only while
-``dec_valid`` is 1; they are 0 otherwise, except at the start of a core reset. There
-``dec_valid`` falls with ``core_rst_n``, while ``dec_first``, ``dec_last`` and
-``dec_half`` fall at the second rising ``core_clk`` edge of the reset and ``dec_data``
-clears at the third. Once ``dec_valid`` is 1 it stays 1, with
-data unchanged, until the beat is taken. ``det_valid`` may fall without a transfer.
+and ready are both 1. ``det_valid`` may fall without a transfer. While ``det_valid`` is
+1 without a transfer, ``det_first`` and ``det_data`` may change, and the block takes
+their values at the transfer edge.
+
+``det_ready`` depends only on transfers and on the state of the block, never on its
+own value in the cycle before. With ``TONE_LANES`` = 4 it stays 1 while the block can
+take a beat. With 2 or 3 tone lanes a beat takes two cycles, so ``det_ready`` is 0 in
+the cycle after each transfer and 1 again in the next cycle when the block can take a
+beat. A beat that the detector offers in alternate cycles, in either phase, is
+therefore taken at its first or second offer whenever the block can take it.
+
+Once ``dec_valid`` is 1 it stays 1, with data unchanged, until the beat is taken. The
+block drives ``dec_data`` and the three sideband bits only while ``dec_valid`` is 1.
+They are 0 otherwise, except at the start of a core reset. There ``dec_valid`` falls
+with ``core_rst_n``, while ``dec_first``, ``dec_last`` and ``dec_half`` fall at the
+second rising ``core_clk`` edge of the reset. ``dec_data`` clears at the third, or by
+the fourth when the block starts from an unknown state (power-up, after scan shift).
 
 Detector beat
 -------------
@@ -177,7 +187,8 @@ A symbol is 1,024 beats, beat ``k`` (0 to 1023) carrying bin ``k`` of each of th
    * - weight of a tone, unsigned 6 bit
      - ``[60 +: 6]`` of the tone
 
-Bin ``k`` of segment ``g`` is mask bin ``1024*g + k``.
+Bin ``k`` of a segment is its subcarrier ``k - 512``. Bin ``k`` of segment ``g`` is
+mask bin ``1024*g + k``.
 
 Tone selection and weighting
 ----------------------------
@@ -201,7 +212,8 @@ The mask holds a 2-bit code for every bin of every segment.
      - dropped
    * - 3
      - reserved
-     - dropped, ``ERROR.MASK_CODE`` set
+     - dropped, ``ERROR.MASK_CODE`` set only in segments named in ``SEG_MASK``, zero
+       beats after an early ``det_first`` included
 
 Only segments named in ``RU_CFG.SEG_MASK`` are kept. The data tones of segment ``g``
 are numbered ``t`` = 0, 1, 2, ... in rising bin order. A segment keeps at most N_SD
@@ -215,10 +227,10 @@ Each LLR ``x`` of a kept tone with weight ``w`` becomes
 
 where ``sat15`` limits to the range -15 to +15. A weight of 32 is unity.
 
-Saturation (revision 1)
-~~~~~~~~~~~~~~~~~~~~~~~
+Saturation (revision 1 and later)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In revision 1 (``ID[7:4]`` = 1), ``ERROR.SATURATION`` (bit 6) is set when ``sat15``
+From revision 1 (``ID[7:4]`` = 1) on, ``ERROR.SATURATION`` (bit 6) is set when ``sat15``
 clips an LLR of a kept data tone, that is, when ``floor((x * w + 16) / 32)`` lies
 outside -15 to +15. A result of exactly -15 or +15 does not set it. Note that with
 ``w`` of 31 or less no LLR clips, while ``x`` = -16 clips from ``w`` = 32 (unity) on and
@@ -259,8 +271,8 @@ holds for it:
 - ``cfg_irq`` is 1 while any bit of ``ERROR & IRQ_ENABLE`` is 1, bit 6 included.
 
 A revision 0 part (up to release 1.2) lacks bit 6 of ``ERROR`` and ``IRQ_ENABLE``:
-it reads 0, a write to it has no effect, and no clip raises ``cfg_irq``. In both
-revisions, register bits that the table does not list read 0 and ignore writes.
+it reads 0, a write to it has no effect, and no clip raises ``cfg_irq``. In every
+revision, register bits that the table does not list read 0 and ignore writes.
 
 RU sizes
 --------
@@ -346,6 +358,9 @@ A decoder beat is 16 consecutive blocks, LLR ``i`` (0 to 95) at ``dec_data[5*i +
 the first in codeword order at bit 0. The last beat of a symbol is half full when
 ``N_seg x N_SD`` is not a multiple of 4, and then has ``dec_half`` = 1.
 
+A symbol's decoder beats can start before its last detector beat, once each active
+segment holds N_SD tones.
+
 Registers
 ---------
 
@@ -366,9 +381,10 @@ dropped; both are acknowledged.
    * - 0x000
      - ``ID``
      - RO
-     - revision 0: 0x7D4A0104; revision 1: 0x7D4A0114
-     - ``[31:8]`` 0x7D4A01, ``[7:4]`` revision (0 up to release 1.2, 1 from release
-       1.3), ``[3:0]`` tone lanes
+     - with 4 tone lanes, revision 0: 0x7D4A0104, revision 1: 0x7D4A0114, revision 2:
+       0x7D4A0124
+     - ``[31:8]`` 0x7D4A01, ``[7:4]`` revision (0 up to release 1.2, 1 in release 1.3,
+       2 from release 1.4), ``[3:0]`` tone lanes
    * - 0x001
      - ``CTRL``
      - RW
@@ -383,24 +399,26 @@ dropped; both are acknowledged.
      - ``STATUS``
      - RO
      - 0x00000003
-     - ``[0]`` IDLE: no symbol in the block; ``[1]`` INPUT_IDLE: no symbol in the
-       input region, 0 from the start of a symbol (the second rising ``core_clk``
-       edge after its beat 0 is taken, or later after an early ``det_first``) until
-       its last tone, fill tones included, has been selected and weighted;
-       ``[31:16]`` symbols sent to the decoder, wrapping
+     - ``[0]`` IDLE: no symbol in the block, the input region included, so IDLE is 0
+       while INPUT_IDLE is 0; ``[1]`` INPUT_IDLE: no symbol in the input region, 0
+       from the start of a symbol (the second rising ``core_clk`` edge after its beat
+       0 is taken, or later after an early ``det_first``) until its last tone, fill
+       tones included, has been selected and weighted; ``[31:16]`` symbols sent to the
+       decoder, wrapping. Beats held after an early ``det_first`` are no symbol for
+       IDLE and INPUT_IDLE until their symbol starts.
    * - 0x004
      - ``ERROR``
      - RW1C
      - 0
      - ``[0]`` FIRST_EARLY, ``[1]`` FIRST_LATE, ``[2]`` TONE_COUNT, ``[3]``
        MASK_CODE, ``[4]`` CFG_INVALID, ``[5]`` CORE_RESET: the core domain left reset;
-       revision 1 only: ``[6]`` SATURATION, an LLR was clipped (see "Saturation").
+       from revision 1: ``[6]`` SATURATION, an LLR was clipped (see "Saturation").
        In revision 0, bit 6 reads 0 and ignores writes.
    * - 0x005
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - revision 0: ``[5:0]``, revision 1: ``[6:0]``, one enable per ``ERROR`` bit.
+     - revision 0: ``[5:0]``, from revision 1: ``[6:0]``, one enable per ``ERROR`` bit.
        In revision 0, bit 6 reads 0 and ignores writes.
    * - 0x100 to 0x1FF
      - ``MASK[w]``
@@ -410,13 +428,35 @@ dropped; both are acknowledged.
 
 ``ID``, ``ERROR`` and ``IRQ_ENABLE`` live in the ``cfg_clk`` domain. ``CTRL``,
 ``RU_CFG``, ``STATUS`` and the mask live in the ``core_clk`` domain and are reached
-through the register bridge, so their accesses take longer.
+through the register bridge, so their accesses take longer. ``cfg_ack`` rises at the
+rising ``cfg_clk`` edge given below, counting only edges at which ``cfg_req`` is 1.
+The counts hold also for a request that follows the previous access as early as the
+four phases allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - ``cfg_ack`` rises at edge
+   * - ``ID``, ``ERROR``, ``IRQ_ENABLE``
+     - 1
+   * - ``CTRL``, ``RU_CFG``, ``STATUS``, addresses not listed
+     - 6, or 7 when a synchronizer resolves late
+   * - ``MASK[w]``
+     - 7, or 8 when a synchronizer resolves late, plus the time that the access waits
+       for a symbol in the input region
+       (`Requests on one resource`_)
+
+A core reset delays an access to the ``core_clk`` domain by at most the time from its
+assertion until the domain runs again, at the third rising ``core_clk`` edge after
+release.
 
 Mask word ``w`` holds bins ``4w`` to ``4w+3`` of all four segments: the code of bin
 ``k`` of segment ``g`` is at bits ``[2*(4*g + k - 4*w) +: 2]``.
 
 A write of ``RU_CFG`` with an unsupported combination is dropped and sets
-``ERROR.CFG_INVALID``.
+``ERROR.CFG_INVALID``. CFG_INVALID reaches ``ERROR`` through the event channel, with
+the latency given in "Saturation", and can be set after the write's ``cfg_ack``.
 
 Configuration and symbol boundaries
 -----------------------------------
@@ -434,6 +474,9 @@ RU, software clears ENABLE, waits for ``STATUS.INPUT_IDLE``, writes the mask and
 symbol can then start between two of them. `Requests on one resource`_ gives the
 outcome where a register access meets a symbol.
 
+In each of these cases ``det_ready`` stays 1 for beat 1023 while every lane has room,
+until the beat is taken, and is 0 from the next cycle until beat 0 is allowed.
+
 Framing
 -------
 
@@ -443,7 +486,8 @@ Framing
    * - case
      - action
    * - beat 0 expected, ``det_first`` = 0
-     - beat taken and dropped, ``ERROR.FIRST_LATE`` set
+     - beat taken and dropped, ``ERROR.FIRST_LATE`` set. The pace at which dropped
+       beats are taken is free.
    * - beat ``k`` > 0 expected, ``det_first`` = 1
      - the beat is taken at once as beat 0 of the next symbol, ``ERROR.FIRST_EARLY``
        set. ``det_ready`` is then 0 while the block fills beats ``k`` to 1023 with zero
@@ -456,9 +500,9 @@ Resets
 
 Each reset acts at the pins at once: ``det_ready`` and ``dec_valid`` fall with
 ``core_rst_n``, and ``cfg_ack`` and ``cfg_irq`` with ``cfg_rst_n``, whatever the clocks
-do. Inside, each reset passes a two-stage synchronizer of its own clock, so the control
-registers are cleared from the third rising edge of the reset and run again from the
-third rising edge after release.
+do. Inside, each reset passes a two-stage synchronizer of its own clock, for assertion
+as for release, so the control registers are cleared from the third rising edge of the
+reset and run again from the third rising edge after release.
 
 .. list-table::
    :header-rows: 1
@@ -483,10 +527,14 @@ third rising edge after release.
 During either reset the port of that domain takes no transfer. The mask contents
 survive both resets. The ``cfg_clk`` edges of ``core_rst_n`` let the register port's
 side of an error event in flight see the core side withdraw it, so that no stale
-acknowledge ends the next event. The first access after a reset may come in the first cycle after
-release. An error event that is in flight when ``cfg_rst_n`` is asserted is
-lost, so after both resets overlap ``ERROR.CORE_RESET`` may read 0 or 1; software
-clears ``ERROR`` after a reset in either case.
+acknowledge ends the next event. The first access after a reset may come in the first
+cycle after release.
+
+``ERROR.CORE_RESET`` is an error event that the core domain raises when it runs again
+after ``core_rst_n``. It can be lost only when ``cfg_rst_n`` falls while the event is
+in flight, that is less than 2 ``cfg_clk`` and 2 ``core_clk`` edges before
+``core_rst_n`` is released, or while the event crosses after release. In every other
+overlap of the two resets it reads 1. Software clears ``ERROR`` after a reset.
 
 Requests on one resource
 ------------------------
@@ -494,7 +542,8 @@ Requests on one resource
 Where two requests meet on one register, memory or port, the outcome is as below. The
 clocks are asynchronous, so a case given as "order is free" can end either way, and
 a testbench must accept both. A register access has taken effect in the block by the
-time its ``cfg_ack`` rises.
+time its ``cfg_ack`` rises, except for the CFG_INVALID event of an ``RU_CFG`` write
+(`Registers`_).
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +591,8 @@ time its ``cfg_ack`` rises.
        closing the previous access. A beat 0 transferred at the next edge or the
        one after it goes first, and the access then waits for its symbol (next row).
        From the edge after those two, ``det_ready`` stays 0 at beat 0 until the access
-       is done. A beat 0 that waits inside the block after an early ``det_first``
+       is done in the core domain, up to 5 ``cfg_clk`` cycles before its ``cfg_ack``
+       rises. A beat 0 that waits inside the block after an early ``det_first``
        ("Framing") goes first only if its symbol starts at the next edge.
    * - mask
      - access and a symbol in the input region

@@ -69,8 +69,17 @@ Input, selection and weighting
 
 With ``TONE_LANES`` = L each stream has L weighting units, and a beat is taken over
 ceil(4 / L) cycles, segment ``g`` of a beat going to unit ``g mod L`` in cycle
-``floor(g / L)``. ``det_ready`` is low in the cycles between. The selector runs at the
-same pace, and the banks see at most one tone a cycle per lane at every L.
+``floor(g / L)``. The selector runs at the same pace, and the banks see at most one
+tone a cycle per lane at every L.
+
+``det_ready`` is decided on transfers. With two cycles a beat it is 0 in the cycle
+after each beat is taken and rises in the next one when the input can take a beat.
+While no beat is taken it stays 1, so the phase in which the detector raises
+``det_valid`` does not matter. Beat 1023 is treated like any beat of the run.
+``det_ready`` stays 1 for it while every lane has room, and is 0 in the cycle after it
+is taken if the next beat 0 is not allowed (ENABLE 0, a changed RU_CFG that waits for
+the drain, or a mask access waiting). It then stays 0 until beat 0 is allowed
+("Symbols and configuration").
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +243,9 @@ both maps are permutations, that write and read of each word meet, and that (ban
 is unique. It then runs a bank pair through the whole step cycle with both ports never
 stalling, 4 lanes, the issue rules above and the read schedule of "Read schedule", and
 checks that no write lands on an unread word, that every symbol leaves in codeword
-order, and rules 2 to 4. Masks tried are the standard 996-tone positions, dense at the
+order, and rules 2 to 4. Masks tried are the standard 996-tone positions (data tones
+at subcarriers -500 to -3 and 3 to 500 less the 16 pilots at ±24, ±92, ±158, ±226,
+±266, ±334, ±400 and ±468, bin ``k`` being subcarrier ``k - 512``), dense at the
 start or the end of the bins, spread, random, and a late mask followed by an early one.
 The script exits with status 1 on any failure. It fails, as it must, on a wrong D
 (``--distance 996=10``), on a step never updated (``--fault keep``) and on a read step
@@ -294,8 +305,9 @@ early one. Beat 0 never waits for rule 4 at back-to-back rate. ``bank_room`` fal
 more than 10 words are queued, so it can fall for the 484-tone RU and for the 996-tone
 RU in one, two and four segments, in the 2- and 4-segment modes with the standard mask
 as well (11 words). ``det_ready`` is then held low for some cycles and the symbol takes
-longer at the input. The testbench's workload run (4x996 symbols back to back)
-measures the throughput with this loss included and gave 1,038 cycles a symbol in
+longer at the input. The testbench's workload run (4x996 symbols back to back, each
+segment with 980 data tones and 16 pilots at random bins, the mask ``ALL_996`` of
+``model/gen_cases.py``) measures the throughput with this loss included and gave 1,038 cycles a symbol in
 sign-off run so2, within the required 1,100.
 
 Read schedule
@@ -467,7 +479,9 @@ after reset.
    * - ``sym_count``
      - ``sym_start``
      - ``out_sym_done``
-     - symbols in the block, ``STATUS.IDLE`` while 0
+     - symbols in the block. ``STATUS.IDLE`` is 1 while it is 0 and ``in_busy`` is 0,
+       because the count falls with the last decoder beat, which can come before the
+       input region has taken beat 1023
    * - ``out_count``
      - ``rd_go``
      - ``out_sym_done``
@@ -483,8 +497,10 @@ one symbol being written and one being read.
 
 On the input side the sequencer flags combine with the framing registers of
 ``tdmap_input`` (``run``, set by beat 0 and cleared when beat 1023 is taken, and the
-beat index) into the phases below. ``det_ready`` is registered, so the terms in its
-column are those of the cycle before.
+beat index) into the phases below. ``det_ready`` is registered. The terms in its
+column are those of the cycle before, in the phase that the transfer of that cycle
+leads to, so a beat 1023 that is offered and not taken keeps the terms of the run
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -665,13 +681,14 @@ Minimum lengths, in rising edges of the domain's clock while the pin is low:
    * - assertion too close to an edge to be taken by it
      - 1
      - 1
+   * - two-stage synchronizer asserts the domain's reset
+     - 2
+     - 2
    * - ungated control registers and gate enable registers take reset
      - 1
      - 1
-   * - gate latch passes the enable, first gated edge
-     - 1
-     -
-   * - gated control registers clear
+   * - gate latch passes the enable, gated control registers clear at the first gated
+       edge
      - 1
      -
    * - request low reaches the core (2 synchronizer edges and 1 register edge,
@@ -682,8 +699,8 @@ Minimum lengths, in rising edges of the domain's clock while the pin is low:
      -
      - 2
    * - needed
-     - 4
      - 5
+     - 7
    * - stated ("Interface", Resets)
      - 8
      - 8
