@@ -60,3 +60,26 @@ bench-starts:
 	done
 
 .PHONY: xcheck xcheck-unreset bench-sim bench-start bench-starts
+
+# one bench run at another lane count, on a patched copy:
+# make -f tools/sim.mk bench-lanes SOURCE=build/tdmap/rev2/src LANES=2 TEST=cfgchange
+# The log's last line can be a simulator warning, so the last BENCH line is judged.
+LANES ?= 2
+SOURCE ?= .
+LANES_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE)/design.json"))["files"]))')
+LANES_LOG = $(SIM_BUILD)/lanes$(LANES)_$(TEST)_$(SEED).log
+bench-lanes:
+	@mkdir -p $(SIM_BUILD)
+	@test -f $(SOURCE)/design.json || { echo "$(SOURCE)/design.json does not exist"; exit 1; }
+	$(SIM) +define+TB_TONE_LANES=$(LANES) $(SIM_MACROS) $(LANES_RTL) $(SOURCE)/tb/tdmap_tb.sv --top tdmap_tb \
+		+test=$(TEST) +seed=$(SEED) +period_ns=0.694 > $(LANES_LOG) 2>&1 || { grep -v warning $(LANES_LOG) | tail -20; exit 1; }
+	@grep "^BENCH" $(LANES_LOG) | tail -1 | grep -q "^BENCH PASS" || { grep "BENCH" $(LANES_LOG) | tail -20; exit 1; }
+	@echo "$(TEST) at $(LANES) lanes: BENCH PASS"
+
+# the runs with the paced detector and the early STATUS read at one lane count
+bench-paced:
+	@failed=0; for test in cfgchange protocol regs; do \
+		$(MAKE) -s -f tools/sim.mk bench-lanes LANES=$(LANES) SOURCE=$(SOURCE) TEST=$$test || failed=1; \
+	done; exit $$failed
+
+.PHONY: bench-lanes bench-paced
