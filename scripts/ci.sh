@@ -72,11 +72,14 @@ tally() {
   times[$name]=$(printf '%6s s  %s' "$seconds" "$verdict")
 }
 
-# The function group shares no file with the flow, so it runs beside it
-# with 4 jobs next to the flow's threads. Its report is printed once it ends.
+# The function group judges the delivered revision, the patched copy of
+# release 1.4, which needs no synthesis. It shares no file with the flow, so
+# it runs beside it with 4 jobs next to the flow's threads. Its report is
+# printed once it ends.
 echo "=== function runs beside the flow, log build/ci/function.log"
-step function signoff run signoff/tdmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function \
-  > build/ci/function.report 2>&1 &
+make rev2-src > build/ci/rev2_src.log 2>&1 || { cat build/ci/rev2_src.log; echo "FAIL the patched copy"; exit 1; }
+step function signoff run signoff/tdmap_rev2.toml -D build=build/tdmap --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/ci/function > build/ci/function.report 2>&1 &
 function_pid=$!
 
 # The early check needs only the placed design and takes about as long as
@@ -94,6 +97,8 @@ step flow make ci-flow THREADS="$threads"
 tally flow
 step floorplan make check
 tally floorplan
+step lanes bash -c "make -s -f tools/sim.mk bench-paced SOURCE=build/tdmap/rev2/src LANES=2 && make -s -f tools/sim.mk bench-paced SOURCE=build/tdmap/rev2/src LANES=3"
+tally lanes
 step equivalence make equivalence EQUIV_STAGE=trim EQUIV_WALL_S=900
 tally equivalence
 
@@ -105,7 +110,7 @@ cat build/ci/function.report
 tally function
 
 echo "wall time per step:"
-for name in function place flow floorplan early equivalence; do
+for name in function place flow floorplan lanes early equivalence; do
   printf '  %-12s %s\n' "$name" "${times[$name]}"
 done
 printf '  %-12s %6s s\n' total "$((SECONDS - run_start))"
