@@ -4,11 +4,43 @@ Integration notes
 ``tdmap`` is handed to chip integration as one flat hardened block on ASAP7. It routes
 its signals on M1 to M7 and carries the chip's M8 and M9 power grid over its whole
 area. Pins, registers and the behaviour at the ports are specified in "Interface". The
-deliverables are those of release 1.3, a functional ECO on the routed database of
-release 1.2 (``runs/eco-rev1.rst``), which was itself the power and area recovery of
-release 1.1 (``runs/power-recovery.rst``). The clock network, the placement of every
-standing cell, the pins and the outline are those of 1.1 and 1.2. The README gives the
-sign-off state of each release.
+deliverables are those of release 1.4, a functional ECO on the routed database of
+release 1.3 (``runs/eco-rev2.rst``), which was itself a functional ECO on release 1.2
+(``runs/eco-rev1.rst``), the power and area recovery of release 1.1
+(``runs/power-recovery.rst``). The clock network, the placement of every standing cell,
+the pins and the outline are those of 1.1 to 1.3. The README gives the sign-off state
+of each release.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is revision 2 of the block. The ports, clocks, modes, constraints, pins,
+outline, registers and scan chains do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - release 1.3 (revision 1)
+     - release 1.4 (revision 2)
+   * - ``ID``
+     - 0x7D4A0114
+     - 0x7D4A0124, ``ID[7:4]`` = 2
+   * - ``STATUS.IDLE``
+     - can read 1 while ``STATUS.INPUT_IDLE`` reads 0
+     - 0 while ``STATUS.INPUT_IDLE`` is 0
+   * - ``det_ready``
+     - paced by its own value, so a detector that raises ``det_valid`` in alternate
+       cycles can starve at beat 1023 when the next beat 0 is held, and with 2 or 3
+       tone lanes at any beat
+     - decided on transfers; a beat offered in alternate cycles is taken at its first
+       or second offer when the block can take it
+
+A detector that holds ``det_valid`` at 1 until a transfer sees the same ``det_ready``
+in both revisions, and the throughput is unchanged. On a revision 1 part, software
+that waits for ``STATUS.IDLE`` also waits for ``STATUS.INPUT_IDLE``, and a detector
+must hold ``det_valid`` until its beat is taken.
 
 Changes in release 1.3
 ----------------------
@@ -45,8 +77,8 @@ Deliverables
 
 ``make gds views`` builds the deliverables from the checkout into the flow's build
 folder (``FLOW_BUILD``, by default ``build/tdmap``). Release 1.1's database stays in
-``final``, release 1.2's in ``recover_final``, and release 1.3's in ``eco_rev1``, from
-which the views are written.
+``final``, release 1.2's in ``recover_final``, release 1.3's in ``eco_rev1`` and release
+1.4's in ``eco_rev2``, from which the views are written.
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +88,13 @@ which the views are written.
      - folder
      - contents
    * - ``tdmap.odb``
-     - ``eco_rev1``
+     - ``eco_rev2``
      - routed and filled database
    * - ``tdmap.def``
-     - ``eco_rev1``
+     - ``eco_rev2``
      - DEF of the same database
    * - ``tdmap.gds``
-     - ``eco_rev1``
+     - ``eco_rev2``
      - layout with the standard cells merged. The SRAM cells are empty because the kit
        has no layout for them.
    * - ``tdmap.lef``
@@ -437,8 +469,18 @@ The table is the output of ``python3 scripts/bump_sites.py
 build/tdmap/recover_final/tdmap.def`` on the release 1.2 database (commit c68dd66). It
 equals, site for site, the ``[power]`` sources in ``signoff/tdmap.design.toml``, with
 which release run sr4 of commit a71225a passed the IR check at 0.86% on ``VDD`` and
-0.92% on ``VSS``. The ``final`` DEF of release 1.1 gives the same sites. If the chip's
-bumps stand elsewhere, the block's drop must be analysed again at the chip's sites.
+0.92% on ``VSS``. The ``final`` DEF of release 1.1 gives the same sites.
+
+A chip may place a bump anywhere along its M9 strap. The farthest place from the M8
+straps of its rail is half an M8 strap pitch (12.5 um) from a crossing, midway between
+two of them. ``make ir-offset`` moves every bump there
+(``scripts/bump_sites.py --offset``) and runs sign-off's power and IR checks. On
+release 1.3's database, whose grid and cells release 1.4 keeps, the drop was 2.69% on
+``VDD`` (18.8 mV) and 2.58% on ``VSS`` (18.1 mV), both at the south edge beside the
+clock trunk's root (run ir1, ``runs/ir-offset.rst``). Both sets of sites pass the limit
+of 3%, and a drop between the two readings is expected for bumps on the same M9 straps
+within 12.5 um of the sites above, which was not analysed point by point. Bumps on
+other straps or at another pitch must be analysed again at the chip's sites.
 
 The SRAM Liberty views are typical-only models. On top of the power that they give,
 sign-off adds 1.8 mW for each of the 16 bank macros and 0.5 mW for the mask macro,
