@@ -219,11 +219,10 @@ Every crossing between ``cfg_clk`` and ``core_clk`` passes the register bridge. 
 functional constraints bound those paths to 694 ps without clock latency and do not
 check their hold.
 
-The ``core_clk`` arrivals below are from the trunk report on the recovered database of
-release 1.2 (``runs/trunk-recover.txt``), with extracted parasitics. They are late
-rising arrivals from the ``core_clk`` pin with the 5% derate. The mean over all 41,953
-leaves (the register and SRAM clock pins) weights the mean of each region by its leaf
-count.
+The ``core_clk`` arrivals below are from the trunk report on the release 1.4 database
+(``runs/trunk-rev2.txt``, run sp8), with extracted parasitics. They are late rising
+arrivals from the ``core_clk`` pin with the 5% derate. The mean over all 41,964 leaves
+(the register and SRAM clock pins) weights the mean of each region by its leaf count.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +237,11 @@ count.
      - 330.7 to 373.4
      - 220.3 to 260.7
    * - mean leaf arrival of each region
-     - 343.7 to 353.8
-     - 229.4 to 239.1
+     - 343.7 to 354.1
+     - 229.4 to 239.2
    * - mean leaf arrival over all leaves
-     - 349.2
-     - 232.2
+     - 349.3
+     - 232.3
    * - skew
      - 42.8
      - 40.5
@@ -250,10 +249,10 @@ count.
 The detector and decoder budgets in ``constraints/tdmap_func.sdc`` count from the mean
 arrival of ``core_clk`` at the block's registers. The chip must therefore clock the
 detector's and decoder's port registers at the block's mean leaf arrival of each
-corner, 349.2 ps slow and 232.2 ps fast. The latest leaf, 373.4 ps at the slow corner,
-is within the specification's 380 ps insertion limit. Release 1.1 had its mean leaf at
-348.9 ps slow and 232.1 ps fast (41,970 pins counted, the SRAM pins twice), so a chip
-balanced to 1.1 needs no change beyond 0.3 ps. Release 1.0 had its mean leaf at 367.7 ps slow and
+corner, 349.3 ps slow and 232.3 ps fast. The latest leaf, 373.4 ps at the slow corner,
+is within the specification's 380 ps insertion limit. Release 1.2 had its mean leaf at
+349.2 ps slow and 232.2 ps fast, and release 1.1 at 348.9 ps and 232.1 ps (41,970 pins
+counted, the SRAM pins twice), so a chip balanced to 1.1 needs no change beyond 0.4 ps. Release 1.0 had its mean leaf at 367.7 ps slow and
 239.6 ps fast; a chip balanced to those figures must move the detector's and
 decoder's port clocks 18.9 ps and 7.6 ps earlier.
 
@@ -497,13 +496,13 @@ figure lies far below the sustained load. The power report (``make power-report`
 covers only the busy window of the same test, from the last output beat of the first
 symbol to that of the second-to-last, where symbols follow back to back.
 
-.. list-table:: Power of release 1.3 at TT
+.. list-table:: Power of release 1.4 at TT
    :header-rows: 1
    :widths: 28 36 36
 
    * -
-     - sign-off ``power_mw``, run sr6
-     - power report, after sign-off in sr6's make run
+     - sign-off ``power_mw``, run sp8
+     - power report, after sign-off in sp8's make run
    * - window
      - whole workload run, 0 to 21,211 ns
      - busy window, 14,433.5 to 17,313.6 ns (about 4,150 cycles)
@@ -515,24 +514,24 @@ symbol to that of the second-to-last, where symbols follow back to back.
      - TT, extracted, and SS for leakage
    * - standard cells, leakage included
      - 22.72 mW, of which 0.72 mW leakage
-     - 88.36 mW, of which 0.68 mW leakage (4.70 mW at SS)
+     - 88.38 mW, of which 0.68 mW leakage (4.70 mW at SS)
    * - SRAM macros
      - 47.65 mW (18.35 mW from the views, 29.3 mW added)
      - 68.79 mW, from the views alone
    * - total
      - 70.37 mW
-     - 157.15 mW
+     - 157.17 mW
 
-Release 1.2 read 70.25 mW in sign-off (sr4) and 156.64 mW in the power report (pr5,
-87.85 mW of standard cells). Budget the block from the power report, since it is the
-block at full load: 88.36 mW of standard cells at TT, plus 4.0 mW for the rise of
-leakage at SS. In the idle window of the same simulation the standard cells draw
-1.93 mW, which is the idle ratio of 2.18% that the project check passed after sr6.
-Both SRAM figures rest on the typical-only views and are estimates. The SRAM share
-should come from the real macros at the busy window's access rate, and until then the
-power report's 68.79 mW (157.15 mW in all) is the figure to budget. Sign-off's
-``power_mw`` is the figure that the goals of releases 1.2 (at most 70.4 mW) and 1.3
-(at most 70.6 mW) judge, and it serves to compare databases, not to budget.
+Release 1.3 read 70.37 mW in sign-off (sr6) and 157.15 mW in the power report (88.36
+mW of standard cells). Budget the block from the power report, since it is the block
+at full load: 88.38 mW of standard cells at TT, plus 4.0 mW for the rise of leakage at
+SS. In the idle window of the same simulation the standard cells draw 1.93 mW, which
+is the idle ratio of 2.18% that the project check passed after sp8. Both SRAM figures
+rest on the typical-only views and are estimates. The SRAM share should come from the
+real macros at the busy window's access rate, and until then the power report's
+68.79 mW (157.17 mW in all) is the figure to budget. Sign-off's ``power_mw`` is the
+figure that the goals of releases 1.2 to 1.4 (at most 70.4, 70.6 and 70.72 mW) judge,
+and it serves to compare databases, not to budget.
 
 Resets
 ------

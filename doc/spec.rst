@@ -1063,8 +1063,10 @@ domain are judged only from its first reset on.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Six mutants of the sign-off's draw survive every run, and the draw with seed 7 on the
-revision 1 copy leaves seven, one of them in the first row below. Each was worked
+Six mutants of the sign-off's draw survive every run, the same six on the revision 1
+and revision 2 copies (runs sr6 and sp8), and the draw with seed 7 on the revision 1
+copy leaves seven, one of them in the first row below. The seed 7 draw was not repeated
+on revision 2. Each was worked
 through against the RTL, without a proof, and tried against the testbench's runs. None
 but the last can change a port, for these reasons. The last can, and has no test in the
 testbench:

@@ -218,3 +218,41 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations, 0 DRC violations (sr7)
      - 24,810 um2 cells (sr7)
+   * - `Functional ECO of release 1.4 <eco-rev2.rst>`_
+     - e5, commit 85431e2: ``eco_rev2`` on ``eco_rev1``: 151 copied gates, 39 isolation
+       buffers and 1 hold buffer added, no standing cell moved; -122.5 ps after the first
+       route, closed in the flow after repair; route check of both modes passed
+     - 7.5 (slow, flow, e5); -122.5 (first route)
+     -
+     - 11.6 (fast, flow), shift 10.7 (fast, flow), e5
+     -
+     - 0 router violations (e5)
+     - 191 cells added (e5)
+   * - `Sign-off timing of release 1.4 <eco-rev2.rst>`_
+     - q3, commit 85431e2: ``signoff run signoff/tdmap_rev2.toml --only slack``, 36 of 36
+       items passed
+     - 12.1 (q3)
+     -
+     - 7.8 (q3)
+     -
+     -
+     -
+   * - `IR drop with the bumps off their crossings <ir-offset.rst>`_
+     - ir1, commit dc59e62: sign-off's power and ir checks on release 1.3's database with
+       every bump half an M8 pitch along its M9 strap: 2.69% (VDD), 2.58% (VSS)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Record run of release 1.4 <release-runs.rst>`_
+     - sp8, commit d6ad397: ``make signoff`` of ``tdmap_rev2`` with ``--record`` from a
+       clean checkout, SIGNOFF PASS (29 checks), TRUNK PASS, project checks and the
+       recovery's targets passed
+     - 12.1 (sp8)
+     -
+     - func 8.4 (FF), shift 18.2 (SS), 7.8 (FF), sp8
+     -
+     - 0 router violations, 0 DRC violations (sp8)
+     - 24,826 um2 cells (sp8)

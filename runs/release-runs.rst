@@ -1,5 +1,5 @@
-Release runs of 1.1 to 1.3 (sr1 to sr7, sp7)
-=============================================
+Release runs of 1.1 to 1.4 (sr1 to sr7, sp7, sp8)
+=================================================
 
 Release run of 1.1 (sr1)
 ------------------------
@@ -581,3 +581,92 @@ After sign-off the same make run gave TRUNK PASS with the figures of sr6 (insert
 (SLVT share 12.5%, 16 of 16 chains shifted, the cut chain 7 caught, idle ratio 2.18%),
 the power report (157.15 mW) and the recovery's targets (4.7015 mW, 6,220 hold
 buffers) passed. The run took 121 minutes with nothing beside it, and make exited 0.
+
+
+Record run of 1.4 (sp8): SIGNOFF PASS
+-------------------------------------
+
+``make signoff SIGNOFF_CONFIGS=tdmap_rev2 SIGNOFF_FLAGS="--record -j 8"`` ran in a clean
+checkout of commit d6ad397, with a copy of the build folder in which make had rebuilt
+every database from an empty folder at this session's commits and run ``make eco-rev2``
+(``runs/eco-rev2.rst``). Make rebuilt nothing. The locked limits now plan 80,000 cells,
+so the size bar is 120,000::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 93 s
+    PASS  bench        17 of 17 items passed, 262 s
+    PASS  coverage     3 of 3 items passed, 499 s
+    PASS  equiv        6 of 6 items passed, 782 s
+    PASS  frozen       5 of 5 items passed, 901 s
+    PASS  lvs          7 of 7 items passed, 1642 s
+    PASS  electrical   13 of 13 items passed, 2643 s
+    PASS  slack        36 of 36 items passed, 2675 s
+    PASS  mutants      2 of 2 items passed, 3006 s
+    PASS  gatesim      24 of 24 items passed, 3205 s
+    PASS  power        4 of 4 items passed, 3972 s
+    PASS  ir           2 of 2 items passed, 4447 s
+    PASS  drc          3 of 3 items passed, 4514 s
+    PASS  sdc          22 of 22 items passed, 8411 s
+    PASS  routing      6 of 6 items passed, 8915 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tdmap_rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``report.json`` gives verdict PASS and nothing not run. Its rows in ``runs/signoff.csv``
+are those that a ``--release`` run of the configuration will compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (sr6)
+     - release 1.4 (sp8)
+   * - setup func SS / TT / FF (ps)
+     - +12.7 / +103.6 / +147.8
+     - +12.1 / +103.1 / +147.6
+   * - hold func SS / TT / FF (ps)
+     - +32.5 / +19.9 / +8.3
+     - +32.5 / +19.9 / +8.4
+   * - hold shift SS / TT / FF (ps)
+     - +18.0 / +17.5 / +8.0
+     - +18.2 / +17.3 / +7.8
+   * - ``power_mw`` at TT
+     - 70.37
+     - 70.37 (70.373)
+   * - IR drop VDD / VSS
+     - 0.92% (worst rail)
+     - 0.85% / 0.92%
+   * - worst slew at SS
+     - 308.2 ps
+     - 308.2 ps
+   * - synthesized cells, placed cells, cell area
+     - 92,765, 118,591, 24,810 um2
+     - 92,952 (92,797 without buffers and ties, bar 120,000), 118,782, 24,826 um2
+   * - mutants, control; lines, branches
+     - 93.3%, 80.0%
+     - 93.3%, 80.0%; 100%, 99.8%
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - 1,147, 0, 0, 0; 1,945
+     - 191, 0, 0, 0; 300 (goals 302, 0 and 330)
+
+The worst setup path at SS is again ``dec_ready`` to ``u_output.port_entry[337]``; the
+ECO's ``ready_q`` path, at +7.5 ps in the flow's timing, is above it in sign-off's. The
+sign-off run took 149 minutes, most of it in the two single-threaded timing audits
+(``sdc``, ``exceptions``, ``constrained`` and ``clocks`` ended at 8,407 to 8,411 s).
+The ``eco_rev2`` DEF has sha256
+06e5cc4bf2355299154bafa3ca68ea5cfc7c93ebb9309404df43da4f077ff5c9 and its GDS
+56898fa25c45845b81ddf3cb5573cf988e9bc6ae6ab8e82eab3b1849d24c9c84; the start, ``eco_rev1``,
+is release 1.3's (7cdd9a2c).
+
+After sign-off the same make run gave TRUNK PASS (``runs/trunk-rev2.txt``): insertion
+373.4 ps (slow) and 260.7 ps (fast), skew 42.8 and 40.5 ps over 41,964 of 41,964
+leaves, gate enables with at least 130.0 ps of setup (input) and 184.5 ps of hold
+(bank0); the input gate's enable had 135.5 ps in release 1.3. The project checks passed
+(SLVT share 12.5%, 16 of 16 chains shifted at their lengths and the cut chain 7
+caught, idle ratio 2.18% with 88.38 mW busy and 1.93 mW idle), the power report gave
+157.17 mW at TT (88.38 mW of standard cells, 68.79 mW of SRAM views), and the
+recovery's targets passed (leakage at SS 4.7036 mW against 5, 6,221 hold buffers
+against 7,000). Make exited 0 after 160 minutes in all, with nothing beside it.
+
+A ``--release`` run of release 1.4 against these rows was not started in this session:
+with the two timing audits it takes about two and a half hours.
