@@ -256,3 +256,13 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations, 0 DRC violations (sp8)
      - 24,826 um2 cells (sp8)
+   * - CI of release 1.4 (README)
+     - ct3, commit 0a15e66: ``.ci/run`` from an empty build folder and an empty ``HOME``,
+       7 of 7 steps passed in 1,002 s; function checks of ``tdmap_rev2``, the bench at 2
+       and 3 tone lanes, route check of func and shift on the trim
+     - flow check passed (trim)
+     -
+     - shift 15.2 (SS), 12.1 (FF), flow, ct3
+     -
+     - 0 router violations (ct3)
+     -
