@@ -9,7 +9,7 @@ CHECK_NETLIST ?= $(CHECK_BUILD)/tdmap.v
 
 # Routed stages are extracted in the power session unless a SPEF is given,
 # and earlier ones get estimated parasitics, which marks the figure as an estimate.
-CHECK_SPEF ?= $(if $(filter route trim final recover_final eco_rev1 eco_rev2,$(CHECK_STAGE)),extract,)
+CHECK_SPEF ?= $(if $(filter route trim final recover_final eco_rev1 eco_rev2 eco_rev3,$(CHECK_STAGE)),extract,)
 CHECK_CORNER ?= TT
 # the chain table of the stage where it has one (an ECO that adds registers)
 CHECK_CHAINS ?= $(or $(wildcard $(FLOW_BUILD)/$(CHECK_STAGE)/scan_chains.txt),$(FLOW_BUILD)/cts/scan_chains.txt)
