@@ -13,7 +13,7 @@ FUNC_SDC := constraints/tdmap_func.sdc
 SHIFT_SDC := constraints/tdmap_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl
 
-.PHONY: rev1-src rev1-synth eco-rev1 rev2-src rev2-synth eco-rev2 all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line route-check ir-offset ci-flow check early picture ci signoff clean FORCE
+.PHONY: rev1-src rev1-synth eco-rev1 rev2-src rev2-synth eco-rev2 rev3-src rev3-synth eco-rev3 all synth floorplan pdn place cts shift-hold grt route final gds views eco trim recover recover-targets trunk trunk-line route-check ir-offset ci-flow check early picture ci signoff clean FORCE
 all: place
 
 # Each stage is redone when the content of its inputs changes. The stamp of a
@@ -123,14 +123,14 @@ $(FLOW_BUILD)/%/tdmap.gds: $(STAMPS)/gds_%.sha | $(FLOW_BUILD)/%/tdmap.odb
 		|| { tail -20 $(FLOW_BUILD)/$*/gds.log; exit 1; }
 
 gds: $(FLOW_BUILD)/final/tdmap.gds $(FLOW_BUILD)/recover_final/tdmap.gds $(FLOW_BUILD)/eco_rev1/tdmap.gds \
-	$(FLOW_BUILD)/eco_rev2/tdmap.gds
+	$(FLOW_BUILD)/eco_rev2/tdmap.gds $(FLOW_BUILD)/eco_rev3/tdmap.gds
 
-# hand-off views of the last ECO's database (release 1.4), one session for
+# hand-off views of the last ECO's database (release 1.5), one session for
 # each corner
 VIEW_CORNERS := slow fast typical
 VIEW_FILES := tdmap.lef tdmap.v tdmap_func.sdc tdmap_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),tdmap_$(corner).spef tdmap_$(corner).lib)
-VIEW_STAGE := eco_rev2
+VIEW_STAGE := eco_rev3
 VIEWS_INPUTS := $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.def $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl
 $(STAMPS)/views.sha: FORCE $(FLOW_BUILD)/$(VIEW_STAGE)/tdmap.odb
 	$(call stage_hash,$(VIEWS_INPUTS),$(LAYOUT_STAMP))
@@ -191,9 +191,11 @@ recover-targets:
 # to a copy of the released sources, synthesized with the base's script and
 # settings, and laid out as an ECO on the routed database of the release
 # before it. Revision 1 (release 1.3) takes eco/*.patch, revision 2 (release
-# 1.4) eco/rev2/*.patch on top of those.
+# 1.4) eco/rev2/*.patch on top of those, and revision 3 (release 1.5)
+# eco/rev3/*.patch on top of both.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 REV2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/rev2/*.patch))
+REV3_PATCHES := $(REV2_PATCHES) $(sort $(wildcard eco/rev3/*.patch))
 ECO_SOURCES := $(RTL) tb/tdmap_tb.sv model/tdmap_model.py design.json scripts/eco_copy.py
 ECO_LIBRARY := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_shift.tcl flow/eco_fill.tcl
 # The layout tool's own settings for the ECO's repair stand in tools/.
@@ -239,13 +241,16 @@ endef
 
 $(eval $(call eco_copy,rev1,$(ECO_PATCHES)))
 $(eval $(call eco_copy,rev2,$(REV2_PATCHES)))
+$(eval $(call eco_copy,rev3,$(REV3_PATCHES)))
 $(eval $(call eco_diff,rev1,$(FLOW_BUILD)/synth/tdmap.v))
 $(eval $(call eco_diff,rev2,$(FLOW_BUILD)/rev1/synth/tdmap.v))
+$(eval $(call eco_diff,rev3,$(FLOW_BUILD)/rev2/synth/tdmap.v))
 
 # The ECO's stages: the registers and gates of the difference added in free
 # sites with every standing cell in place (edit), the touched nets routed and
 # the new logic repaired (route), shift hold (shift), then fill. Revision 1
-# starts at the routed release 1.2 database, revision 2 at release 1.3's.
+# starts at the routed release 1.2 database, revision 2 at release 1.3's and
+# revision 3 at release 1.4's.
 $(eval $(call layout_stage,eco_rev1_edit,recover_final,$(FLOW_BUILD)/eco_rev1_edit/changes.tcl $(FLOW_BUILD)/cts/scan_chains.txt $(ECO_LIBRARY)))
 $(STAMPS)/eco_rev1_edit.sha: $(FLOW_BUILD)/eco_rev1_edit/changes.tcl
 $(eval $(call layout_stage,eco_rev1_route,eco_rev1_edit,$(FLOW_BUILD)/eco_rev1_edit/changes.tcl $(LAYOUT_ECO_SETTINGS) $(ECO_LIBRARY)))
@@ -260,9 +265,16 @@ $(eval $(call layout_stage,eco_rev2_shift,eco_rev2_route,$(SHIFT_SDC) $(ECO_LIBR
 $(eval $(call layout_stage,eco_rev2,eco_rev2_shift,$(ECO_LIBRARY)))
 eco-rev2: $(FLOW_BUILD)/eco_rev2/tdmap.odb
 
+$(eval $(call layout_stage,eco_rev3_edit,eco_rev2,$(FLOW_BUILD)/eco_rev3_edit/changes.tcl $(FLOW_BUILD)/eco_rev2/scan_chains.txt $(ECO_LIBRARY)))
+$(STAMPS)/eco_rev3_edit.sha: $(FLOW_BUILD)/eco_rev3_edit/changes.tcl
+$(eval $(call layout_stage,eco_rev3_route,eco_rev3_edit,$(FLOW_BUILD)/eco_rev3_edit/changes.tcl $(LAYOUT_ECO_SETTINGS) $(ECO_LIBRARY)))
+$(eval $(call layout_stage,eco_rev3_shift,eco_rev3_route,$(SHIFT_SDC) $(ECO_LIBRARY)))
+$(eval $(call layout_stage,eco_rev3,eco_rev3_shift,$(ECO_LIBRARY)))
+eco-rev3: $(FLOW_BUILD)/eco_rev3/tdmap.odb
+
 # gate and leaf arrivals of the clock trunk; TRUNK_STAGE=cts, grt or route
 TRUNK_STAGE ?= route
-TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final eco_rev1 eco_rev2,$(TRUNK_STAGE)),extract,placement)
+TRUNK_PARASITICS ?= $(if $(filter route trim final eco recover_final eco_rev1 eco_rev2 eco_rev3,$(TRUNK_STAGE)),extract,placement)
 trunk: $(FLOW_BUILD)/$(TRUNK_STAGE)/tdmap.odb
 	TRUNK_STAGE=$(TRUNK_STAGE) TRUNK_PARASITICS=$(TRUNK_PARASITICS) \
 		$(LAYOUT) $(FLOW_BUILD)/$(TRUNK_STAGE)/trunk.log scripts/trunk_report.tcl > /dev/null \
@@ -301,8 +313,8 @@ early: $(FLOW_BUILD)/place/tdmap.odb
 
 # static IR drop with every bump half an M8 strap pitch off its crossing, by
 # sign-off's power and ir checks on a release's database
-IR_CONFIG ?= tdmap_rev2
-IR_STAGE ?= eco_rev2
+IR_CONFIG ?= tdmap_rev3
+IR_STAGE ?= eco_rev3
 IR_OUT := $(FLOW_BUILD)/ir_offset
 ir-offset: $(FLOW_BUILD)/$(IR_STAGE)/tdmap.odb
 	mkdir -p $(IR_OUT)
@@ -312,7 +324,7 @@ ir-offset: $(FLOW_BUILD)/$(IR_STAGE)/tdmap.odb
 	signoff run $(IR_OUT)/$(IR_CONFIG)_ir_offset.toml -D build=$(FLOW_BUILD) --only power,ir -j 4 --out $(IR_OUT)/run
 
 # layout picture: macros, pins, cells by clock region and the clock trunk
-PICTURE_STAGE ?= eco_rev2
+PICTURE_STAGE ?= eco_rev3
 PICTURE_WIDTH ?= 480
 PICTURE_PNG ?= runs/tdmap_layout.png
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/tdmap.odb
@@ -325,11 +337,11 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off from this checkout: release 1.1's layout, its power
-# recovery (1.2) and the functional ECOs (1.3 and 1.4), each with its trunk
+# recovery (1.2) and the functional ECOs (1.3 to 1.5), each with its trunk
 # report and the project's own checks, and the recovery's targets from 1.2 on
 # Every part runs, and the target fails when any of them fails.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-SIGNOFF_CONFIGS ?= tdmap tdmap_power tdmap_rev1 tdmap_rev2
+SIGNOFF_CONFIGS ?= tdmap tdmap_power tdmap_rev1 tdmap_rev2 tdmap_rev3
 signoff: gds views
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

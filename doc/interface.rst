@@ -159,8 +159,15 @@ their values at the transfer edge.
 own value in the cycle before. With ``TONE_LANES`` = 4 it stays 1 while the block can
 take a beat. With 2 or 3 tone lanes a beat takes two cycles, so ``det_ready`` is 0 in
 the cycle after each transfer and 1 again in the next cycle when the block can take a
-beat. A beat that the detector offers in alternate cycles, in either phase, is
-therefore taken at its first or second offer whenever the block can take it.
+beat.
+
+An offer is remembered until a beat is taken. From an idle input (no symbol in the
+input region), ``det_ready`` is 1 from the second cycle after ``det_valid`` is first 1
+until a beat is taken, in every cycle in which the block can take the beat, whether
+``det_valid`` is still 1 or not. A beat that the detector offers for one cycle in every
+``P`` cycles, for any ``P`` of 2 or more and in any phase, is therefore taken at its
+first or second offer whenever the block can take it, and one offered in alternate
+cycles is taken the same way inside a symbol.
 
 Once ``dec_valid`` is 1 it stays 1, with data unchanged, until the beat is taken. The
 block drives ``dec_data`` and the three sideband bits only while ``dec_valid`` is 1.
@@ -382,9 +389,9 @@ dropped; both are acknowledged.
      - ``ID``
      - RO
      - with 4 tone lanes, revision 0: 0x7D4A0104, revision 1: 0x7D4A0114, revision 2:
-       0x7D4A0124
+       0x7D4A0124, revision 3: 0x7D4A0134
      - ``[31:8]`` 0x7D4A01, ``[7:4]`` revision (0 up to release 1.2, 1 in release 1.3,
-       2 from release 1.4), ``[3:0]`` tone lanes
+       2 in release 1.4, 3 from release 1.5), ``[3:0]`` tone lanes
    * - 0x001
      - ``CTRL``
      - RW

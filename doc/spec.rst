@@ -74,8 +74,8 @@ tone a cycle per lane at every L.
 
 ``det_ready`` is decided on transfers. With two cycles a beat it is 0 in the cycle
 after each beat is taken and rises in the next one when the input can take a beat.
-While no beat is taken it stays 1, so the phase in which the detector raises
-``det_valid`` does not matter. Beat 1023 is treated like any beat of the run.
+While no beat is taken it stays 1, also after ``det_valid`` falls, so neither the
+phase nor the interval at which the detector raises ``det_valid`` matters. Beat 1023 is treated like any beat of the run.
 ``det_ready`` stays 1 for it while every lane has room, and is 0 in the cycle after it
 is taken if the next beat 0 is not allowed (ENABLE 0, a changed RU_CFG that waits for
 the drain, or a mask access waiting). It then stays 0 until beat 0 is allowed
@@ -623,8 +623,13 @@ Enables
 Open and close
   ``det_ready`` is 1 only in a cycle whose input enable was 1 in the cycle before, so
   the edge that takes a beat always clocks the input region. ``det_valid`` is seen by
-  the ungated ``det_valid_seen`` register. If it rises in the cycle in which the input
-  gate closes, the next cycle reopens the gate and the beat waits with ``det_ready`` 0.
+  the ungated ``det_valid_seen`` register, which is set by ``det_valid`` and cleared
+  only by a transfer. From an idle input, ``det_ready`` is therefore 1 from the second
+  cycle after ``det_valid`` is first 1 and stays 1 until a beat is taken while beat 0
+  is allowed, however long ``det_valid`` stays 1.
+  If ``det_valid`` rises in the cycle in which the input gate closes, the next cycle
+  reopens the gate and the beat waits with ``det_ready`` 0. An offer that is never
+  taken keeps the input gate open while beat 0 is allowed.
   The output gate closes only after the registered ``out_empty`` has been 1, so
   ``dec_valid`` is 0 when it stops. A mask access opens the input gate like a symbol.
   The input gate also stays open until ``sel_idle`` is 1, because the selector primes

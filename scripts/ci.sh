@@ -73,12 +73,12 @@ tally() {
 }
 
 # The function group judges the delivered revision, the patched copy of
-# release 1.4, which needs no synthesis. It shares no file with the flow, so
+# release 1.5, which needs no synthesis. It shares no file with the flow, so
 # it runs beside it with 4 jobs next to the flow's threads. Its report is
 # printed once it ends.
 echo "=== function runs beside the flow, log build/ci/function.log"
-make rev2-src > build/ci/rev2_src.log 2>&1 || { cat build/ci/rev2_src.log; echo "FAIL the patched copy"; exit 1; }
-step function signoff run signoff/tdmap_rev2.toml -D build=build/tdmap --only lock,design,bench,coverage,mutants -j 4 \
+make rev3-src > build/ci/rev3_src.log 2>&1 || { cat build/ci/rev3_src.log; echo "FAIL the patched copy"; exit 1; }
+step function signoff run signoff/tdmap_rev3.toml -D build=build/tdmap --only lock,design,bench,coverage,mutants -j 4 \
   --out build/ci/function > build/ci/function.report 2>&1 &
 function_pid=$!
 
@@ -97,7 +97,7 @@ step flow make ci-flow THREADS="$threads"
 tally flow
 step floorplan make check
 tally floorplan
-step lanes bash -c "make -s -f tools/sim.mk bench-paced SOURCE=build/tdmap/rev2/src LANES=2 && make -s -f tools/sim.mk bench-paced SOURCE=build/tdmap/rev2/src LANES=3"
+step lanes bash -c "make -s -f tools/sim.mk bench-paced SOURCE=build/tdmap/rev3/src LANES=2 && make -s -f tools/sim.mk bench-paced SOURCE=build/tdmap/rev3/src LANES=3"
 tally lanes
 step equivalence make equivalence EQUIV_STAGE=trim EQUIV_WALL_S=900
 tally equivalence

@@ -1,0 +1,2 @@
+set eco eco_rev3
+source [file join [file dirname [info script]] eco_route.tcl]
