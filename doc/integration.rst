@@ -4,12 +4,39 @@ Integration notes
 ``tdmap`` is handed to chip integration as one flat hardened block on ASAP7. It routes
 its signals on M1 to M7 and carries the chip's M8 and M9 power grid over its whole
 area. Pins, registers and the behaviour at the ports are specified in "Interface". The
-deliverables are those of release 1.4, a functional ECO on the routed database of
-release 1.3 (``runs/eco-rev2.rst``), which was itself a functional ECO on release 1.2
-(``runs/eco-rev1.rst``), the power and area recovery of release 1.1
-(``runs/power-recovery.rst``). The clock network, the placement of every standing cell,
-the pins and the outline are those of 1.1 to 1.3. The README gives the sign-off state
-of each release.
+deliverables are those of release 1.5, a functional ECO on the routed database of
+release 1.4 (``runs/eco-rev3.rst``). Releases 1.4 and 1.3 were functional ECOs in the
+same way (``runs/eco-rev2.rst``, ``runs/eco-rev1.rst``), on top of release 1.2, the
+power and area recovery of release 1.1 (``runs/power-recovery.rst``). The clock
+network, the placement of every standing cell, the pins and the outline are those of
+1.1 to 1.4. The README gives the sign-off state of each release.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is revision 3 of the block. The ports, clocks, modes, constraints, pins,
+outline, registers and scan chains do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - release 1.4 (revision 2)
+     - release 1.5 (revision 3)
+   * - ``ID``
+     - 0x7D4A0124
+     - 0x7D4A0134, ``ID[7:4]`` = 3
+   * - ``det_ready`` from an idle input
+     - 1 for eight cycles after each cycle with ``det_valid`` 1, so a beat 0 offered
+       for one cycle in every 10 or more cycles can starve
+     - 1 from the second cycle after ``det_valid`` is first 1 until a beat is taken,
+       while beat 0 is allowed
+
+A detector that holds ``det_valid`` at 1 until a transfer sees the same ``det_ready``
+in both revisions, and the throughput is unchanged. On a revision 2 part, a detector
+must hold ``det_valid`` at 1 until its beat 0 is taken. On revision 3 the input region stays clocked after an offer that is
+withdrawn and not repeated, until a beat is taken or ENABLE is cleared.
 
 Changes in release 1.4
 ----------------------
@@ -77,8 +104,9 @@ Deliverables
 
 ``make gds views`` builds the deliverables from the checkout into the flow's build
 folder (``FLOW_BUILD``, by default ``build/tdmap``). Release 1.1's database stays in
-``final``, release 1.2's in ``recover_final``, release 1.3's in ``eco_rev1`` and release
-1.4's in ``eco_rev2``, from which the views are written.
+``final``, release 1.2's in ``recover_final``, release 1.3's in ``eco_rev1``, release
+1.4's in ``eco_rev2`` and release 1.5's in ``eco_rev3``, from which the views are
+written.
 
 .. list-table::
    :header-rows: 1
@@ -88,13 +116,13 @@ folder (``FLOW_BUILD``, by default ``build/tdmap``). Release 1.1's database stay
      - folder
      - contents
    * - ``tdmap.odb``
-     - ``eco_rev2``
+     - ``eco_rev3``
      - routed and filled database
    * - ``tdmap.def``
-     - ``eco_rev2``
+     - ``eco_rev3``
      - DEF of the same database
    * - ``tdmap.gds``
-     - ``eco_rev2``
+     - ``eco_rev3``
      - layout with the standard cells merged. The SRAM cells are empty because the kit
        has no layout for them.
    * - ``tdmap.lef``

@@ -45,7 +45,8 @@ No register is added. These registers get new input logic:
      - new input
    * - ``u_input.det_valid_seen``
      - ``clk_core``
-     - held at 1 from ``det_valid`` until a transfer (``det_valid`` and ``det_ready``)
+     - held at 1 from ``det_valid`` until a taken beat is clocked into the input
+       region (``port_valid`` with ``input_on``)
    * - ``u_regs.cfg_rdata[4]``
      - ``cfg_clk``
      - the new constant of ``ID``
@@ -60,8 +61,9 @@ unchanged, since there is no new register.
 Checks
 ------
 
-The bench patch (``eco/rev3/bench.patch``) adds a detector that offers beat 0 for one
-cycle in every ``P`` cycles after the input has gone idle, and the new ``ID``. The model
-gives the new ``ID``. Sign-off runs the release 1.5 configuration
+The bench patch (``eco/rev3/bench.patch``) adds to the protocol run a detector that
+offers beat 0 for one cycle in every ``P`` cycles after the symbol before, in 68 trials
+(the specification's test plan gives them), and the new ``ID``. The model gives the new
+``ID``. Sign-off runs the release 1.5 configuration
 (``signoff/tdmap_rev3.toml``) on the ECO's database, with a frozen table that starts at
 the routed release 1.4 database.

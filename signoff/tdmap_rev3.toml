@@ -16,3 +16,23 @@ gds = "$build/eco_rev3/tdmap.gds"
 [frozen]
 start = "$build/eco_rev2/tdmap.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+
+# goals of the change (runs/eco-rev3.rst): at most twice the 41 gates of the
+# netlist difference, no standing cell moved, at most a tenth more than the 89
+# nets that the edit and its repair rewired, and power within 0.5% of release
+# 1.4's 70.37 mW
+[[goal]]
+figure = "cells_added"
+max = 82
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 98
+
+[[goal]]
+figure = "power_mw"
+max = 70.72

@@ -5,8 +5,8 @@ diff -u a/rtl/tdmap_input.sv b/rtl/tdmap_input.sv
    assign take = det_valid & det_ready;
  
    // a captured beat waits here while the input clock is stopped
-+  // det_valid_seen keeps the input gate open from an offer until a beat is taken, because
-+  // det_valid may fall without a transfer and come back at any interval
++  // det_valid_seen holds an offer until a beat is taken and has reached the input clock,
++  // because det_valid may fall without a transfer and come back at any interval
    always_ff @(posedge clk_free) begin
      if (!rst_n) begin
        ready_q <= 1'b0;
@@ -15,7 +15,7 @@ diff -u a/rtl/tdmap_input.sv b/rtl/tdmap_input.sv
          port_first <= det_first;
        end
 -      det_valid_seen <= det_valid | held;
-+      det_valid_seen <= held | (~take & (det_valid | det_valid_seen));
++      det_valid_seen <= det_valid | held | (det_valid_seen & ~(port_valid & input_on));
        room_q <= &room;
      end
    end
