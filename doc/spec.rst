@@ -623,8 +623,8 @@ Enables
 Open and close
   ``det_ready`` is 1 only in a cycle whose input enable was 1 in the cycle before, so
   the edge that takes a beat always clocks the input region. ``det_valid`` is seen by
-  the ungated ``det_valid_seen`` register, which is set by ``det_valid`` and cleared
-  only by a transfer. From an idle input, ``det_ready`` is therefore 1 from the second
+  the ungated ``det_valid_seen`` register, which is set by ``det_valid`` and held until
+  a beat has been taken and has reached the input region's clock. From an idle input, ``det_ready`` is therefore 1 from the second
   cycle after ``det_valid`` is first 1 and stays 1 until a beat is taken while beat 0
   is allowed, however long ``det_valid`` stays 1.
   If ``det_valid`` rises in the cycle in which the input gate closes, the next cycle
@@ -1026,6 +1026,20 @@ until then their disable input is the unknown synchronizer output.
        resets raises a read of ``STATUS`` in each ``cfg_clk`` cycle of a cfg reset that
        follows an invalid ``RU_CFG`` write, and expects ``ERROR`` 0 after release.
      - ("Interface", Saturation, Resets)
+   * - cfgchange, protocol and regs of the revision 2 bench (``eco/rev2/bench.patch``)
+     - a detector that raises ``det_valid`` once in 2 or once in 4 cycles, against
+       ``det_ready`` at the last beats of a symbol (ENABLE cleared, ``RU_CFG`` changed, a
+       mask write waiting) and with the input open; ``STATUS`` read between the last
+       decoder beat and beat 1023; ``ID`` 0x7D4A0124
+     - ("Interface", Pins, Configuration and symbol boundaries)
+   * - protocol of the revision 3 bench (``eco/rev3/bench.patch``)
+     - beat 0 offered for one cycle in every ``P`` cycles, for each ``P`` from 2 to 32
+       at two phases and for 37, 48, 64, 200 (twice) and 250, first offered 1 to about
+       1,100 cycles after the last beat before. A first offer 24 or more cycles after
+       that beat meets an idle input and must be taken by its second offer. After an
+       earlier one ``det_ready`` must rise by 24 cycles after the last beat, and once 1
+       it must not fall before the beat is taken. ``ID`` 0x7D4A0134
+     - ("Interface", Pins)
 
 The reset cases are covered by these runs and tasks of the testbench:
 
