@@ -62,7 +62,7 @@ bench-starts:
 .PHONY: xcheck xcheck-unreset bench-sim bench-start bench-starts
 
 # one bench run at another lane count, on a patched copy:
-# make -f tools/sim.mk bench-lanes SOURCE=build/tdmap/rev2/src LANES=2 TEST=cfgchange
+# make -f tools/sim.mk bench-lanes SOURCE=build/tdmap/rev3/src LANES=2 TEST=cfgchange
 # The log's last line can be a simulator warning, so the last BENCH line is judged.
 LANES ?= 2
 SOURCE ?= .
