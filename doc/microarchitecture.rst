@@ -78,7 +78,8 @@ Write side
    * - ``det_valid_seen``
      - input
      - seq
-     - ungated register of ``det_valid``, wakes the input branch
+     - ungated register of an offer on ``det_valid``, held until the taken beat
+       reaches the input clock, wakes the input branch
    * - ``start_allow``
      - seq
      - input

@@ -149,7 +149,20 @@ early offer ``det_ready`` rose at most 13 cycles after the last beat. Every othe
 of the bench passed at 4 tone lanes, and cfgchange and regs at 2 and 3. The workload
 run measured 1,038 cycles a 4x996 symbol back to back at 4 tone lanes and 2,059 at 2,
 as before. Sign-off's function checks on the revision 3 copy (run f1, ``--only
-lock,design,bench,coverage,mutants``): see below.
+lock,design,bench,coverage,mutants``) passed::
+
+    PASS  bench        17 of 17 items passed, 316 s
+    PASS  coverage     3 of 3 items passed, 317 s
+    PASS  mutants      2 of 2 items passed, 1013 s
+
+with 28 of 30 mutants caught (93.3%), 16 of 20 in the control logic (80.0%), the same
+six survivors as release 1.4, 100% of lines and 99.8% of branches.
+
+A mutant made by hand outside the repository, with the flag never cleared
+(``det_valid | held | det_valid_seen``), failed the workload, regs and protocol runs at
+4 tone lanes on the bench's existing check::
+
+    BENCH FAIL at 17382.272 ns: det_ready 1 in 64 cycles with det_valid 0
 
 The new trials turn off the bench's full-rate check of ``det_ready`` inside a symbol.
 With gaps between symbols, the write queues can lower ``det_ready`` inside a 4x996

@@ -266,3 +266,32 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations (ct3)
      -
+   * - `Functional ECO of release 1.5 <eco-rev3.rst>`_
+     - e6, commit fe675b0: ``eco_rev3`` on ``eco_rev2``: 41 copied gates and 9 isolation
+       buffers added, no standing cell moved; -13.4 ps after the first route, closed in
+       the flow by one threshold swap; route check of both modes passed
+     - 5.8 (slow, flow, e6); -13.4 (first route)
+     -
+     - 11.6 (fast, flow), shift 10.7 (fast, flow), e6
+     -
+     - 0 router violations (e6)
+     - 50 cells added (e6)
+   * - `Sign-off timing of the first form of release 1.5 <eco-rev3.rst>`_
+     - q4, commit 4c696b4: ``signoff run signoff/tdmap_rev3.toml --only slack,frozen`` on
+       the ECO of the first form (flag cleared at the transfer), 36 and 5 items passed
+     - 11.7 (q4)
+     -
+     - 7.5 (q4)
+     -
+     -
+     - 51 cells added (q4)
+   * - `Function checks of release 1.5 <eco-rev3.rst>`_
+     - f1, commit a98d013: ``signoff run signoff/tdmap_rev3.toml --only
+       lock,design,bench,coverage,mutants``: all passed; mutants 93.3% and 80.0%, lines
+       100%, branches 99.8%
+     -
+     -
+     -
+     -
+     -
+     -
