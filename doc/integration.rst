@@ -247,8 +247,9 @@ Every crossing between ``cfg_clk`` and ``core_clk`` passes the register bridge. 
 functional constraints bound those paths to 694 ps without clock latency and do not
 check their hold.
 
-The ``core_clk`` arrivals below are from the trunk report on the release 1.4 database
-(``runs/trunk-rev2.txt``, run sp8), with extracted parasitics. They are late rising
+The ``core_clk`` arrivals below are from the trunk report on the release 1.5 database
+(``runs/trunk-rev3.txt``, run sp9), with extracted parasitics. Release 1.4's report
+(``runs/trunk-rev2.txt``, run sp8) gives the same arrivals. They are late rising
 arrivals from the ``core_clk`` pin with the 5% derate. The mean over all 41,964 leaves
 (the register and SRAM clock pins) weights the mean of each region by its leaf count.
 
@@ -502,9 +503,9 @@ A chip may place a bump anywhere along its M9 strap. The farthest place from the
 straps of its rail is half an M8 strap pitch (12.5 um) from a crossing, midway between
 two of them. ``make ir-offset`` moves every bump there
 (``scripts/bump_sites.py --offset``) and runs sign-off's power and IR checks. On
-release 1.3's database, whose grid and cells release 1.4 keeps, the drop was 2.69% on
-``VDD`` (18.8 mV) and 2.58% on ``VSS`` (18.1 mV), both at the south edge beside the
-clock trunk's root (run ir1, ``runs/ir-offset.rst``). Both sets of sites pass the limit
+release 1.3's database, whose grid and standing cells releases 1.4 and 1.5 keep, the
+drop was 2.69% on ``VDD`` (18.8 mV) and 2.58% on ``VSS`` (18.1 mV), both at the south
+edge beside the clock trunk's root (run ir1, ``runs/ir-offset.rst``). Both sets of sites pass the limit
 of 3%, and a drop between the two readings is expected for bumps on the same M9 straps
 within 12.5 um of the sites above, which was not analysed point by point. Bumps on
 other straps or at another pitch must be analysed again at the chip's sites.
@@ -524,13 +525,13 @@ figure lies far below the sustained load. The power report (``make power-report`
 covers only the busy window of the same test, from the last output beat of the first
 symbol to that of the second-to-last, where symbols follow back to back.
 
-.. list-table:: Power of release 1.4 at TT
+.. list-table:: Power of release 1.5 at TT
    :header-rows: 1
    :widths: 28 36 36
 
    * -
-     - sign-off ``power_mw``, run sp8
-     - power report, after sign-off in sp8's make run
+     - sign-off ``power_mw``, run sp9
+     - power report, after sign-off in sp9's make run
    * - window
      - whole workload run, 0 to 21,211 ns
      - busy window, 14,433.5 to 17,313.6 ns (about 4,150 cycles)
@@ -550,15 +551,16 @@ symbol to that of the second-to-last, where symbols follow back to back.
      - 70.37 mW
      - 157.17 mW
 
-Release 1.3 read 70.37 mW in sign-off (sr6) and 157.15 mW in the power report (88.36
-mW of standard cells). Budget the block from the power report, since it is the block
+Release 1.4 read the same figures to the digits given (sp8; 70.373 mW in sign-off
+against 70.374 mW in sp9). Budget the block from the power report, since it is the block
 at full load: 88.38 mW of standard cells at TT, plus 4.0 mW for the rise of leakage at
 SS. In the idle window of the same simulation the standard cells draw 1.93 mW, which
-is the idle ratio of 2.18% that the project check passed after sp8. Both SRAM figures
+is the idle ratio of 2.18% that the project check passed after sp9. Both SRAM figures
 rest on the typical-only views and are estimates. The SRAM share should come from the
 real macros at the busy window's access rate, and until then the power report's
 68.79 mW (157.17 mW in all) is the figure to budget. Sign-off's ``power_mw`` is the
-figure that the goals of releases 1.2 to 1.4 (at most 70.4, 70.6 and 70.72 mW) judge,
+figure that the goals of releases 1.2 to 1.5 (at most 70.4, 70.6, 70.72 and 70.72 mW)
+judge,
 and it serves to compare databases, not to budget.
 
 Resets

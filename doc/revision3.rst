@@ -52,11 +52,11 @@ No register is added. These registers get new input logic:
      - the new constant of ``ID``
 
 ``det_valid_seen`` feeds only the input region's clock enable, so the input gate now
-stays open from the first offer until a transfer while beat 0 is allowed. An offer that
-the detector withdraws for good keeps the input region clocked until ENABLE is cleared
-or a beat is taken. The change needs a few gates for each register, placed in free sites
-beside their loads, and no standing cell moves. The clock tree and the scan chains are
-unchanged, since there is no new register.
+stays open from the first offer until a beat is taken while beat 0 is allowed. An offer
+that the detector withdraws for good keeps the input region clocked until ENABLE is
+cleared or a beat is taken. The synthesized cones of the two registers are copied as 41
+gates, placed in free sites beside their loads, and no standing cell moves. The clock
+tree and the scan chains are unchanged, since there is no new register.
 
 Checks
 ------

@@ -295,3 +295,24 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      -
      -
+   * - CI of release 1.5 (README)
+     - ct4, commit 2f11a1c: ``.ci/run`` from an empty build folder and an empty ``HOME``,
+       7 of 7 steps passed in 1,078 s beside sp9's last timing audits; function checks
+       of ``tdmap_rev3``, the bench at 2 and 3 tone lanes, route check of func and shift
+       on the trim
+     - flow check passed (trim)
+     -
+     - shift 15.2 (SS), 12.1 (FF), flow, ct4
+     -
+     - 0 router violations (ct4)
+     -
+   * - `Record run of release 1.5 <release-runs.rst>`_
+     - sp9, commit a98d013: ``make signoff`` of ``tdmap_rev3`` with ``--record`` from a
+       clean checkout, SIGNOFF PASS (29 checks), TRUNK PASS, project checks and the
+       recovery's targets passed
+     - 12.0 (sp9)
+     -
+     - func 8.4 (FF), shift 17.9 (SS), 7.5 (FF), sp9
+     -
+     - 0 router violations, 0 DRC violations (sp9)
+     - 24,830 um2 cells (sp9)

@@ -670,3 +670,93 @@ against 7,000). Make exited 0 after 160 minutes in all, with nothing beside it.
 
 A ``--release`` run of release 1.4 against these rows was not started in this session:
 with the two timing audits it takes about two and a half hours.
+
+
+Record run of 1.5 (sp9): SIGNOFF PASS
+-------------------------------------
+
+``make signoff SIGNOFF_CONFIGS=tdmap_rev3 SIGNOFF_FLAGS="--record -j 8"`` ran in a clean
+checkout of commit a98d013, with sp8's build folder. Make built the revision 3 copy, its
+synthesis, the netlist difference, the four ECO stages, the GDS merge and the views,
+and then ran sign-off (about 139 minutes) and the scripts after it; 157 minutes in all,
+exit 0. The ECO's DEF equals, byte for byte, the one built in the working folder for
+run e6 (sha256 112fcb18, below)::
+
+    PASS  bench        17 of 17 items passed, 184 s
+    PASS  coverage     3 of 3 items passed, 449 s
+    PASS  equiv        6 of 6 items passed, 638 s
+    PASS  mutants      2 of 2 items passed, 731 s
+    PASS  frozen       5 of 5 items passed, 810 s
+    PASS  slack        36 of 36 items passed, 2572 s
+    PASS  lvs          7 of 7 items passed, 2591 s
+    PASS  power        4 of 4 items passed, 3156 s
+    PASS  gatesim      24 of 24 items passed, 3251 s
+    PASS  ir           2 of 2 items passed, 3714 s
+    PASS  drc          3 of 3 items passed, 4096 s
+    PASS  sdc          22 of 22 items passed, 7830 s
+    PASS  routing      6 of 6 items passed, 8330 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tdmap_rev3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other checks (lock, size, design, structure, placement, rtl, crossings, grid,
+parasitics, electrical, corners, macros, exceptions, constrained, clocks) passed as
+well, and ``report.json`` gives verdict PASS with nothing not run. Its 19 rows in
+``runs/signoff.csv`` are those that a ``--release`` run of the configuration will
+compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (sp8)
+     - release 1.5 (sp9)
+   * - setup func SS / TT / FF (ps)
+     - +12.1 / +103.1 / +147.6
+     - +12.0 / +103.1 / +147.6
+   * - hold func SS / TT / FF (ps)
+     - +32.5 / +19.9 / +8.4
+     - +32.5 / +19.9 / +8.4
+   * - hold shift SS / TT / FF (ps)
+     - +18.2 / +17.3 / +7.8
+     - +17.9 / +17.3 / +7.5
+   * - ``power_mw`` at TT
+     - 70.37 (70.373)
+     - 70.37 (70.374)
+   * - IR drop VDD / VSS
+     - 0.85% / 0.92%
+     - 0.85% / 0.92%
+   * - worst slew at SS
+     - 308.2 ps
+     - 308.2 ps
+   * - synthesized cells, placed cells, cell area
+     - 92,952 (92,797 without buffers and ties), 118,782, 24,826 um2
+     - 92,604 (92,434 without buffers and ties, bar 120,000), 118,832, 24,830 um2
+   * - mutants, control; lines, branches
+     - 93.3%, 80.0%; 100%, 99.8%
+     - 93.3%, 80.0%; 100%, 99.8%
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - 191, 0, 0, 0; 300 (goals 302, 0 and 330)
+     - 50, 0, 0, 0; 89 (goals 82, 0 and 98)
+
+The worst setup path at SS is again ``dec_ready`` to ``u_output.port_entry[337]``; the
+ECO's paths from ``det_valid``, at +5.8 and +6.5 ps in the flow's timing, are above it
+in sign-off's. The worst shift hold at FF is 0.3 ps below sp8's. The ``eco_rev3`` DEF
+has sha256 112fcb188c5edcbf76011d57a8511f0518949c48edd4e891700eca2fe52d5a6f and its GDS
+6764e9043c51f47c96922c191aa4e4dfe83cb49b5360ad20f07bc025b56b1fce; the start,
+``eco_rev2``, is release 1.4's (06e5cc4b).
+
+After sign-off the same make run gave TRUNK PASS (``runs/trunk-rev3.txt``): insertion
+373.4 ps (slow) and 260.7 ps (fast), skew 42.8 and 40.5 ps over 41,964 of 41,964
+leaves, gate enables with at least 124.3 ps of setup (input) and 184.5 ps of hold
+(bank0). The input gate's enable had 130.0 ps in release 1.4; ``det_valid_seen`` now
+also drives its own new input logic. The project checks passed (SLVT share 12.5%, 16 of
+16 chains shifted at their lengths and the cut chain 7 caught, idle ratio 2.18% with
+88.38 mW busy and 1.93 mW idle), the power report gave 157.17 mW at TT (88.38 mW of
+standard cells, 68.79 mW of SRAM views) and read the design's worst setup at SS in its
+own session as 1.4 ps (2.3 ps in sp8), and the recovery's targets passed (leakage at SS
+4.7039 mW against 5, 6,221 hold buffers against 7,000).
+
+A ``--release`` run of release 1.5 against these rows was not started in this session:
+it takes about two and a half hours.
+

@@ -75,3 +75,22 @@ tdmap_rev2,setup_slack_ns,0.012052
 tdmap_rev2,synth_cells,92952
 tdmap_rev2,timed_endpoints,176198
 tdmap_rev2,wire_length_um,1.22768e+06
+tdmap_rev3,bench_busy_end_ns,17313.6
+tdmap_rev3,bench_busy_start_ns,14433.5
+tdmap_rev3,bench_cycles_per_symbol,1038
+tdmap_rev3,bench_idle_end_ns,21088.2
+tdmap_rev3,bench_idle_start_ns,18312.2
+tdmap_rev3,cell_area_um2,24830.4
+tdmap_rev3,core_area_um2,71671
+tdmap_rev3,die_area_um2,72848.6
+tdmap_rev3,die_aspect,1.39622
+tdmap_rev3,excepted_endpoints,200
+tdmap_rev3,exceptions,14
+tdmap_rev3,hold_slack_ns,0.007539
+tdmap_rev3,max_delays_ns,15.694
+tdmap_rev3,period_ns,0.694
+tdmap_rev3,power_mw,70.3737
+tdmap_rev3,setup_slack_ns,0.012047
+tdmap_rev3,synth_cells,92604
+tdmap_rev3,timed_endpoints,176198
+tdmap_rev3,wire_length_um,1.2281e+06
