@@ -23,7 +23,7 @@ remove_fillers
 set standing {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend standing $inst
+        lappend standing [list [$inst getName] [[$inst getMaster] getName]]
     }
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -31,13 +31,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-foreach inst $standing {
-    if {[$inst isDbObject] == 0} continue
+
+# Cells are found again by name, since repair may have removed some. A cell
+# that repair resized is left free to move.
+set locked {}
+foreach entry $standing {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
-foreach inst $standing {
-    if {[$inst isDbObject] == 0} continue
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
