@@ -316,3 +316,13 @@ SRAM timing rests on a typical-only model, so every figure here is an estimate.
      -
      - 0 router violations, 0 DRC violations (sp9)
      - 24,830 um2 cells (sp9)
+   * - Timing ECO stage (README)
+     - g1, commit ab8b275: ``make eco`` on the release 1.1 database, which no release
+       uses: repair, route and fill ran to the end; it had stopped in its repair step
+       before this commit
+     - 12.6 (slow, flow, g1)
+     -
+     - 12.1 (fast, flow, g1)
+     -
+     - 0 router violations (g1)
+     -
